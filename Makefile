@@ -118,8 +118,8 @@ $(eval $(call stage,$(P),3_place,part_detail_place,$(P)/3_3_resize.odb,$(PART_TO
 # from the clock tree on, both corners are loaded; inputs as above, then any
 # settings of the stage's own
 define stage_corners
-$(1)/keys/$(2): $(4) flow/$(3).tcl flow/load_corners.tcl $(7) FORCE
-	$$(call key,$(4) flow/$(3).tcl flow/load_corners.tcl $(7),$$(SETTINGS) $(8))
+$(1)/keys/$(2): $(4) flow/$(3).tcl flow/load_corners.tcl flow/legalize.tcl $(7) FORCE
+	$$(call key,$(4) flow/$(3).tcl flow/load_corners.tcl flow/legalize.tcl $(7),$$(SETTINGS) $(8))
 $(1)/$(2).odb: $(1)/keys/$(2) $(FAST_COMB_LIBS)
 	@mkdir -p $(1)/logs
 	IN=$(4) OUT=$$@ TOP=$(5) SDC=$(6) $(8) \
@@ -130,7 +130,8 @@ $(eval $(call stage_corners,$(P),4_cts,cts,$(P)/3_place.odb,$(PART_TOP),$(PART_S
 $(eval $(call stage_corners,$(P),5_1_grt,global_route,$(P)/4_cts.odb,$(PART_TOP),$(PART_SDC),$(PART_SDC_FILES),CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(PART_MAX_ROUTING_LAYER)))
 $(eval $(call stage_corners,$(P),5_2_route,detail_route,$(P)/5_1_grt.odb,$(PART_TOP),$(PART_SDC),,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(PART_MAX_ROUTING_LAYER)))
 $(eval $(call stage_corners,$(P),5_3_fill,fill,$(P)/5_2_route.odb,$(PART_TOP),$(PART_SDC),,CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)'))
-$(eval $(call stage_corners,$(P),6_final,final,$(P)/5_3_fill.odb,$(PART_TOP),$(PART_SDC),,CLOCK_TREE_BUILT=1))
+$(eval $(call stage_corners,$(P),5_4_eco,eco,$(P)/5_3_fill.odb,$(PART_TOP),$(PART_SDC),$(PART_SDC_FILES),CLOCK_TREE_BUILT=1 ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS)))
+$(eval $(call stage_corners,$(P),6_final,final,$(P)/5_4_eco.odb,$(PART_TOP),$(PART_SDC),,CLOCK_TREE_BUILT=1))
 
 # stream out: the kit's cells merged into the routed DEF; the sram has no
 # layout in the kit and stays an empty cell
@@ -148,7 +149,7 @@ $(1)/6_final.gds: $(1)/6_final.odb
 endef
 $(eval $(call stream,$(P),,$(PART_TOP),))
 
-# final timing with extracted parasitics, one corner a session
+# final timing in func with extracted parasitics, one corner a session
 define final_report
 $(1)/reports/6_final_$(2).timing: $(1)/6_final.odb flow/final_report.tcl $(4)
 	@mkdir -p $$(dir $$@)
@@ -156,8 +157,8 @@ $(1)/reports/6_final_$(2).timing: $(1)/6_final.odb flow/final_report.tcl $(4)
 	openroad -no_init -no_splash -threads $$(THREADS) -exit -log $(1)/logs/final_report_$(2).log flow/final_report.tcl > /dev/null
 	@sed -n '/^summary/,/^$$$$/p' $$@
 endef
-$(eval $(call final_report,$(P),slow,$(PART_SDC),$(PART_SDC_FILES),$(LIBS)))
-$(eval $(call final_report,$(P),fast,$(PART_SDC),$(PART_SDC_FILES) $(FAST_COMB_LIBS),$(FAST_LIBS)))
+$(eval $(call final_report,$(P),slow,$(PART_SDC_FUNC),$(PART_SDC_FILES),$(LIBS)))
+$(eval $(call final_report,$(P),fast,$(PART_SDC_FUNC),$(PART_SDC_FILES) $(FAST_COMB_LIBS),$(FAST_LIBS)))
 PART_REPORTS = $(foreach corner,slow fast,$(P)/reports/6_final_$(corner).timing)
 
 # the partition's views for the top: abstract, and Liberty one corner a

@@ -5,3 +5,9 @@ set ring_period 20000
 # test mode nets are buffered and the shift paths get hold repair; the
 # sign-off modes set them by case analysis
 source [file join [file dirname [info script]] songea_wce_common.sdc]
+
+# every sign-off mode holds scan_en and test_mode constant by case analysis
+# (0 in func and pdoff, 1 in shift), so no signed-off path starts at them;
+# their setup at the core clock would only steer repair to paths that no mode
+# has, while hold stays timed so that the shift paths still get hold repair
+set_false_path -setup -from [get_ports {scan_en test_mode}]

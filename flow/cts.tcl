@@ -89,7 +89,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 report_clock_skew
@@ -104,7 +104,7 @@ report_tns
 repair_design
 repair_timing -setup -repair_tns 100 -phases {WNS_PATH WNS_CONE LAST_GASP}
 repair_timing -hold -hold_margin 20
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -14,14 +14,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -phases {WNS_PATH WNS_CONE LAST_GASP}
 repair_timing -hold -hold_margin 20
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 check_placement -verbose
 global_connect

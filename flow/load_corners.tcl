@@ -1,4 +1,5 @@
 set_thread_count $::env(THREADS)
+source [file join [file dirname [info script]] legalize.tcl]
 
 # slow and fast corners; the sram has one typical view, used at both
 define_corners slow fast

@@ -32,13 +32,13 @@ endef
 $(eval $(call top_stage,2_1_floorplan,top_floorplan,$(T)/synth.v,$(TOP_PART_LEF)))
 $(eval $(call top_stage,2_2_pdn,top_pdn,$(T)/2_1_floorplan.odb,$(TOP_PART_LEF) $(TOP_BUMPS)))
 $(eval $(call top_stage,2_3_scan,scan_swap,$(T)/2_2_pdn.odb))
-$(eval $(call top_stage,3_place,top_place,$(T)/2_3_scan.odb,$(TOP_PART_LEF) $(TOP_PART_LIB)))
+$(eval $(call top_stage,3_place,top_place,$(T)/2_3_scan.odb,$(TOP_PART_LEF) $(TOP_PART_LIB) flow/legalize.tcl))
 $(eval $(call top_stage,3_4_scan_stitch,top_scan_stitch,$(T)/3_place.odb))
 
 # from the clock tree on, both corners, with the partition's view of each
 define top_stage_corners
-$(T)/keys/$(1): $(3) flow/$(2).tcl flow/load_corners.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) FORCE
-	$$(call key,$(3) flow/$(2).tcl flow/load_corners.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB),$$(TOP_SETTINGS) $(4))
+$(T)/keys/$(1): $(3) flow/$(2).tcl flow/load_corners.tcl flow/legalize.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) FORCE
+	$$(call key,$(3) flow/$(2).tcl flow/load_corners.tcl flow/legalize.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB),$$(TOP_SETTINGS) $(4))
 $(T)/$(1).odb: $(T)/keys/$(1) $(FAST_COMB_LIBS)
 	@mkdir -p $(T)/logs
 	IN=$(3) OUT=$$@ TOP=$(TOP_TOP) SDC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
@@ -50,7 +50,8 @@ $(eval $(call top_stage_corners,4_cts,cts,$(T)/3_4_scan_stitch.odb,SRAM_MASTER=$
 $(eval $(call top_stage_corners,5_1_grt,global_route,$(T)/4_cts.odb,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER)))
 $(eval $(call top_stage_corners,5_2_route,detail_route,$(T)/5_1_grt.odb,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER)))
 $(eval $(call top_stage_corners,5_3_fill,fill,$(T)/5_2_route.odb,CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)'))
-$(eval $(call top_stage_corners,6_final,final,$(T)/5_3_fill.odb,CLOCK_TREE_BUILT=1))
+$(eval $(call top_stage_corners,5_4_eco,eco,$(T)/5_3_fill.odb,CLOCK_TREE_BUILT=1 ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS)))
+$(eval $(call top_stage_corners,6_final,final,$(T)/5_4_eco.odb,CLOCK_TREE_BUILT=1))
 $(eval $(call stream,$(T),$(TOP_PART_LEF),$(TOP_TOP),$(P)/6_final.gds))
 
 top-floorplan: $(T)/2_1_floorplan.odb

@@ -1,10 +1,89 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# registers that take a port straight to D, or drive one through one gate
+# (registers with two loads at most), and that gate, are held at the row
+# point nearest their pin through global placement: the port budgets leave
+# under 700 ps, most of which the wire over a partition's height takes,
+# while the register's other side has the whole period to reach along the
+# strip
+proc port_registers {bterm} {
+  set net [$bterm getNet]
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found [$iterm getInst]
+      }
+    }
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] isSequential]} {
+      lappend found $driver
+      continue
+    }
+    lappend found $driver
+    foreach pin [$driver getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [llength [[$pin getNet] getITerms]] > 3} {
+        continue
+      }
+      foreach source [[$pin getNet] getITerms] {
+        if {[$source isOutputSignal] && [[[$source getInst] getMaster] isSequential]} {
+          lappend found [$source getInst]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [$row getBBox]
+}
+set held {}
+foreach bterm [$block getBTerms] {
+  set registers [port_registers $bterm]
+  lassign [$bterm getFirstPinLocation] status pin_x pin_y
+  if {$registers eq "" || !$status} {
+    continue
+  }
+  foreach inst $registers {
+    if {[dict exists $held [$inst getName]] || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach box $rows {
+      set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - $width)}]
+      set distance [expr {abs($x - $pin_x) + abs([$box yMin] - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x [$box yMin]]
+      }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    $inst setPlacementStatus FIRM
+    dict set held [$inst getName] $inst
+  }
+}
+puts "port registers held at their pins: [dict size $held]"
+
 # global placement around the fixed partitions and SRAMs
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+foreach inst [dict values $held] {
+  $inst setPlacementStatus PLACED
+}
 
 # ties, port buffers and repair with placement parasitics
 repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
@@ -17,16 +96,7 @@ estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 repair_design
 
-# legal placement, with room for repeaters that repair_design leaves over a
-# partition to move a partition's height to the strip or a channel
-set reach 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set reach [expr {max($reach, [[$inst getMaster] getHeight])}]
-  }
-}
-set reach [expr {int(ceil(double($reach) / $micron)) + 10}]
-detailed_placement -max_displacement [list $reach $reach]
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -35,3 +35,7 @@ PLACE_DENSITY = 0.60
 
 # routing
 PART_MAX_ROUTING_LAYER = M6
+
+# Vt swaps on the routed database stop short of this hold slack, which
+# leaves the partition room for the few ps that flat timing reads worse
+ECO_HOLD_FLOOR_PS = 10

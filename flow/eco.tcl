@@ -1,0 +1,104 @@
+source [file join [file dirname [info script]] load_corners.tcl]
+
+# extracted parasitics of the routed and filled database, read back for each
+# corner, since extraction in a session of two corners annotates only one
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname $::env(OUT)].spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+set hold_floor $::env(ECO_HOLD_FLOOR_PS)
+set max_rounds 12
+
+proc report_slack {label} {
+  puts [format "%s: setup wns %.1f ps tns %.1f ps (%d endpoints), hold wns %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::endpoint_violation_count max] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# the same cell in SLVT, or nothing where none is allowed; scan flops are
+# kept from the resizer's own choices, not from a change of flavour
+proc slvt_cell {cell_name} {
+  if {![regsub {_(R|L)$} $cell_name {_SL} slvt_name]} {
+    return ""
+  }
+  set cells [get_lib_cells -quiet */$slvt_name]
+  if {![llength $cells]} {
+    return ""
+  }
+  if {[get_property [lindex $cells 0] dont_use] && ![string match SDFH* $slvt_name]} {
+    return ""
+  }
+  return [lindex $cells 0]
+}
+
+# Vt swaps on the cells of every failing setup path, round by round. The
+# flavours share their layout, so the routing stands as it is. A round that
+# takes hold at either corner below the floor is undone, and the stage stops.
+# Paths from scan_en and test_mode are passed over: the flow SDC leaves them
+# free, but every sign-off mode holds them constant.
+report_slack "before"
+set total 0
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+  if {![llength $paths]} {
+    break
+  }
+  set swaps {}
+  foreach path $paths {
+    if {[get_full_name [get_property $path startpoint]] in {scan_en test_mode}} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if {[dict exists $swaps $name]} {
+        continue
+      }
+      set old_cell [get_property $inst ref_name]
+      set new_cell [slvt_cell $old_cell]
+      if {$new_cell ne ""} {
+        dict set swaps $name [list $inst $old_cell]
+        replace_cell $inst $new_cell
+      }
+    }
+  }
+  if {![dict size $swaps]} {
+    puts "round $round: no cell left to swap on [llength $paths] failing paths"
+    break
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor} {
+    foreach {name swap} $swaps {
+      lassign $swap inst old_cell
+      replace_cell $inst [lindex [get_lib_cells */$old_cell] 0]
+    }
+    puts "round $round: [dict size $swaps] swaps undone, hold would fall below $hold_floor ps"
+    break
+  }
+  incr total [dict size $swaps]
+  report_slack "round $round, [dict size $swaps] swaps"
+}
+report_slack "after $total swaps"
+
+# share of SLVT cells
+set count 0
+set slvt 0
+foreach inst [get_cells *] {
+  set cell [get_property $inst ref_name]
+  if {[string match *_ASAP7_75t_* $cell] && ![string match {TAPCELL*} $cell] && ![string match {FILLER*} $cell] \
+        && ![string match {DECAP*} $cell]} {
+    incr count
+    if {[string match *_SL $cell]} {
+      incr slvt
+    }
+  }
+}
+puts [format "slvt cells %d of %d (%.1f%%)" $slvt $count [expr {100.0 * $slvt / max($count, 1)}]]
+
+write_db $::env(OUT)
