@@ -201,10 +201,11 @@ report_tns
 # 20 minutes at 4,000 failing endpoints and the STARTPOINT_FANOUT phase
 # crashes (signal 11). Then hold at the fast corner with a margin for
 # routing and for flat analysis, which reads hold inside a block a few ps
-# worse
+# worse. At the top the stock limit of 20% of the cells in hold buffers
+# stopped the repair (RSZ-0060)
 repair_design
 repair_timing -setup -repair_tns 100 -phases {WNS_PATH WNS_CONE LAST_GASP}
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 legalize
 optimize_mirroring
 check_placement -verbose
