@@ -236,7 +236,11 @@ into the beat register, which the formatter ports drive without logic in
 between, and its blocks are written from there into the partitions' block
 FIFOs in the next cycle, in place order. The register sits near the north
 pins, so the wires across the partition row and along the strip to the
-FIFOs of all four partitions get a whole cycle. Each partition's FIFO has
+FIFOs of all four partitions get a whole cycle. The beat register loads in
+every cycle, without a clock gate, since ``in_valid`` arrives too late in
+the cycle to enable gates spread along the strip, and a flag that follows
+``in_valid`` and ``in_ready`` marks the cycles in which it holds an
+accepted beat. Each partition's FIFO has
 eight entries, two for each place of a beat, and keeps the order of arrival
 in a separate queue, so that a beat's four blocks are written without a
 four-way write port. The head block moves into a port register, which
@@ -527,6 +531,15 @@ controller at the middle. The strip's spare area holds the distribution
 bus, repeaters and decap, and the channels and margins hold VDD_AO straps
 and repeaters.
 
+Registers that take a port straight to their data input, such as the beat
+register, and registers that drive a port through at most one gate, such
+as the lanes' outputs, are held at the row point nearest their pin during
+global placement and legalized afterwards. The port budgets leave such a
+path under 700 ps, most of which the wire over a partition's height takes,
+while the register's other side has the whole cycle. Left to the placer,
+the beat register moved toward the middle of its loads and missed by
+179 ps (run 011).
+
 The SRAM's pins lie on its west side on M4 in R0. Only R0 and MY are used,
 because a macro turned by 90 degrees would put its M4 pins against the
 layer's preferred direction.
@@ -687,17 +700,24 @@ estimated on M5. Every clock gate heads a branch of its own. The SRAM clock
 pins are taken off the clock net while the tree is built, so that the tree
 builder does not put the SRAMs on an early macro branch, and each is then
 joined to the ungated leaf net whose flops lie nearest its pin. At the top
-the partitions' clock pins are taken off too and each is joined to the
-first net below the root on the way to its nearest ungated flop. A
-partition's own tree adds about 210 ps at SS (its views'
-``max_clock_tree_path``), about as much as the top's tree below that net,
-so the partitions' flops and the top's meet near the same time. The tree
-builder, left to balance the partitions itself, overstated that delay and
-put 194 delay buffers ahead of the top's register tree (run 011).
+the partitions' clock pins are taken off too. The top's tree is then read
+with placement parasitics, and each partition and SRAM moves to the ungated
+net whose arrival, plus 0.6 ps/um of buffered wire to the pin, comes
+closest below a target. A partition's target is the median arrival of the
+top's registers less the partition's own insertion delay, the mean of its
+slow view's shortest and longest clock tree paths (about 270 ps), so that
+the partitions' flops and the top's meet near the same time. An SRAM's
+target is that median less 60 ps, which leaves its inputs their hold time.
+The tree builder, left to balance the partitions itself, overstated their
+delay and put 194 delay buffers ahead of the top's register tree (run 011).
 
 Timing repair after the tree uses both corners: setup at SS and hold at FF
 with a margin of 20 ps, for routing and because hold inside a partition
-reads a few ps worse in flat analysis than in the partition alone.
+reads a few ps worse in flat analysis than in the partition alone. Hold
+buffers may take up to 40% of the cells. After routing and fill, every
+cell on a failing setup path is swapped to its SLVT twin, which has the
+same layout, round by round until setup passes or hold at either corner
+would fall below 10 ps (flow/eco.tcl).
 Synthesis maps to LVT and RVT cells, and the repair may also take SLVT
 cells, whose share is held to 25% of the cells. The flow reads SDCs that
 leave ``scan_en`` and ``test_mode`` free, so that their nets are buffered

@@ -38,25 +38,20 @@ module wce_dist (
   assign accept = in_valid & in_ready;
 
   // beat register, written straight from the ports so that the fanout to the
-  // fifos of all four partitions gets a cycle of its own
+  // fifos of all four partitions gets a cycle of its own. It loads in every
+  // cycle and stage_valid marks an accepted beat: a clock gate on accept
+  // left in_valid, after its 470 ps budget, too little time to reach gates
+  // spread along the strip (-143 ps after the tree)
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : place
 
-      wire        stage_clk;
       reg         lane_valid;
       reg         last;
       reg  [4:0]  track;
       reg  [63:0] data;
 
-      wce_icg u_stage_gate (
-        .clk         (clk),
-        .enable      (accept | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (stage_clk)
-      );
-
-      always @(posedge stage_clk) begin
+      always @(posedge clk) begin
         lane_valid <= in_lane_valid[b];
         last <= in_last[b];
         track <= in_track[5*b+4:5*b];

@@ -57,5 +57,34 @@ flow SDC and extracted parasitics::
 
 The worst setup endpoints are ``g_score[0].u_score.odd_state[1]_reg`` and
 the second-depth path states in ``u_pstate``. Hold is met at both corners.
-The picture is images/012_wce_part_route.png. Sign-off has not been run on
-this database yet, so run 009 remains the partition's last sign-off run.
+The picture is images/012_wce_part_route.png.
+
+Sign-off ran on this database afterwards (``signoff run
+signoff/wce_part.toml``, 4 jobs, 39 minutes) and ended SIGNOFF FAIL. The
+only failed check was a stale pending row (``wce_part:electrical``, which
+now passes); setup, mutants and the record stayed open::
+
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.0254 ns, even_index[0]_reg/QN to
+         g_score[0].u_score.odd_state[1]_reg/D; 33 of 13325 endpoints miss
+   OPEN  mutants      25 of 30 caught (83.3%, at least 85)
+
+====================================== ============
+figure (sign-off of run 012)           value
+====================================== ============
+setup, func, SS (ps)                   -25.4
+hold, func, FF (ps)                    +16.7
+setup and hold, shift, SS (ps)         +4,683, +29.7
+clock latency, SS (ps)                 306
+clock skew (ps)                        42
+clock slew (ps)                        48
+power at the workload (mW)             25.2
+IR drop (%)                            0.32
+utilization (%)                        52.7
+router markers, DRC markers            0, 0
+====================================== ============
+
+Hold, electrical (``scan_en`` now buffered), gate-level simulation, DRC,
+LVS by tracing, equivalence, crossings, parasitics, IR and power passed.
+Sign-off's extraction gave the same setup figure as the flow's report to
+0.1 ps.
