@@ -702,8 +702,8 @@ builder does not put the SRAMs on an early macro branch, and each is then
 joined to the ungated leaf net whose flops lie nearest its pin. At the top
 the partitions' clock pins are taken off too. The top's tree is then read
 with placement parasitics, and each partition and SRAM moves to the ungated
-net whose arrival, plus 0.6 ps/um of buffered wire to the pin, comes
-closest below a target. A partition's target is the median arrival of the
+net (the clock port's own among them) whose arrival, plus 0.6 ps/um of
+buffered wire to the pin, comes closest to a target. A partition's target is the median arrival of the
 top's registers less the partition's own insertion delay, the mean of its
 slow view's shortest and longest clock tree paths (about 270 ps), so that
 the partitions' flops and the top's meet near the same time. An SRAM's

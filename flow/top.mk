@@ -37,8 +37,8 @@ $(eval $(call top_stage,3_4_scan_stitch,top_scan_stitch,$(T)/3_place.odb))
 
 # from the clock tree on, both corners, with the partition's view of each
 define top_stage_corners
-$(T)/keys/$(1): $(3) flow/$(2).tcl flow/load_corners.tcl flow/legalize.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) FORCE
-	$$(call key,$(3) flow/$(2).tcl flow/load_corners.tcl flow/legalize.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB),$$(TOP_SETTINGS) $(4))
+$(T)/keys/$(1): $(3) flow/$(2).tcl flow/load_corners.tcl flow/legalize.tcl flow/top_clock_joins.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) FORCE
+	$$(call key,$(3) flow/$(2).tcl flow/load_corners.tcl flow/legalize.tcl flow/top_clock_joins.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB),$$(TOP_SETTINGS) $(4))
 $(T)/$(1).odb: $(T)/keys/$(1) $(FAST_COMB_LIBS)
 	@mkdir -p $(T)/logs
 	IN=$(3) OUT=$$@ TOP=$(TOP_TOP) SDC=$(TOP_SDC) THREADS=$(TOP_THREADS) \

@@ -1,0 +1,92 @@
+# the joins above left the srams up to 200 ps after the registers, so that
+# their inputs missed hold, and the partitions between 190 and 330 ps. Each
+# now moves to the ungated net whose arrival comes closest to its target:
+# for a partition the registers' median arrival less the partition's own
+# insertion delay from its view, for an sram that median less a hold
+# allowance
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set micron [$block getDbUnitsPerMicron]
+
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1 && [get_full_name $clocks] eq "clk" \
+        && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set arrivals [lsort -real $arrivals]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+# insertion delay of the partition, the mean of its view's shortest and
+# longest clock paths
+set view [lsearch -inline -glob $::env(LIBS) "*$::env(PART_MASTER)*"]
+set paths {}
+set file [open $view]
+set type ""
+while {[gets $file line] >= 0} {
+  if {[regexp {timing_type : (min|max)_clock_tree_path} $line]} {
+    set type path
+  } elseif {$type eq "path" && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
+    lappend paths $value
+    set type ""
+  }
+}
+close $file
+if {![llength $paths]} {
+  error "no clock tree path in $view"
+}
+set insertion [expr {([tcl::mathop::+ {*}$paths]) / [llength $paths]}]
+set hold_allowance 60.0
+
+# ungated nets of the tree, from the root down through buffers
+set root [$block findNet clk]
+set nets [list $root]
+for {set k 0} {$k < [llength $nets]} {incr k} {
+  foreach load [[lindex $nets $k] getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+}
+lassign [[lindex [$root getBTerms] 0] getFirstPinLocation] status x y
+set candidates [list [list $root 0.0 $x $y]]
+foreach net [lrange $nets 1 end] {
+  set driver [[$net getFirstOutput] getInst]
+  set x [[$driver getBBox] xMin]
+  set y [[$driver getBBox] yMin]
+  lappend candidates [list $net [get_property [get_pins [$driver getName]/Y] arrival_max_rise] $x $y]
+}
+
+# the arrival at a pin is taken as the net's own plus 0.6 ps/um of
+# buffered wire to the pin; the root's own is taken as 0
+foreach macro $macros {
+  lassign $macro kind pin
+  if {$kind eq "partition"} {
+    set target [expr {$median - $insertion}]
+  } else {
+    set target [expr {$median - $hold_allowance}]
+  }
+  lassign [pin_center $pin] px py
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set estimate [expr {$arrival + 0.6 * (abs($x - $px) + abs($y - $py)) / $micron}]
+    if {$best eq "" || abs($estimate - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $net $estimate]
+    }
+  }
+  # through the timer, which keeps the estimated parasitics in step
+  set sta_pin [get_pins [[$pin getInst] getName]/clk]
+  disconnect_pin [get_nets -of_objects $sta_pin] $sta_pin
+  connect_pin [get_nets [[lindex $best 0] getName]] $sta_pin
+  puts [format "%s moved to %s, estimated arrival %.0f ps against a target of %.0f ps" \
+    [[$pin getInst] getName] [[lindex $best 0] getName] [lindex $best 1] $target]
+}
+estimate_parasitics -placement
+repair_clock_nets
