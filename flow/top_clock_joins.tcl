@@ -8,16 +8,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set micron [$block getDbUnitsPerMicron]
 
-set arrivals {}
+set flops {}
 foreach pin [get_pins -hierarchical */CLK] {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 1 && [get_full_name $clocks] eq "clk" \
         && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend arrivals [get_property $pin arrival_max_rise]
+    lappend flops [list $pin [get_property $pin arrival_max_rise]]
   }
 }
-set arrivals [lsort -real $arrivals]
-set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set flops [lsort -real -index 1 $flops]
+set median [lindex $flops [expr {[llength $flops] / 2}] 1]
 
 # insertion delay of the partition, the mean of its view's shortest and
 # longest clock paths
@@ -88,5 +88,60 @@ foreach macro $macros {
   puts [format "%s moved to %s, estimated arrival %.0f ps against a target of %.0f ps" \
     [[$pin getInst] getName] [[lindex $best 0] getName] [lindex $best 1] $target]
 }
+# registers held at their pins lie along the die's edges, and the tree
+# reached some of them through long wires, up to 190 ps after the median.
+# An ungated register more than 50 ps late moves to the leaf net within
+# 80 um whose estimated arrival comes nearest the median
+set moved 0
+foreach flop $flops {
+  lassign $flop sta_pin late
+  if {$late < $median + 50.0} {
+    continue
+  }
+  set pin [sta::sta_to_db_pin $sta_pin]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [pin_center $pin] px py
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set distance [expr {(abs($x - $px) + abs($y - $py)) / $micron}]
+    if {![string match *leaf* [$net getName]] || $distance > 80} {
+      continue
+    }
+    set estimate [expr {$arrival + 0.6 * $distance}]
+    if {$best eq "" || abs($estimate - $median) < abs([lindex $best 1] - $median)} {
+      set best [list $net $estimate]
+    }
+  }
+  if {$best eq "" || [lindex $best 1] > $late - 20.0} {
+    continue
+  }
+  disconnect_pin [get_nets -of_objects $sta_pin] $sta_pin
+  connect_pin [get_nets [[lindex $best 0] getName]] $sta_pin
+  incr moved
+}
+puts [format "%d late registers moved to nearer leaves" $moved]
+
+# buffers left driving nothing, along the long wires that no register uses
+# any more
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      delete_instance [get_cells [$inst getName]]
+      delete_net [get_nets [$output getName]]
+      incr removed
+    }
+  }
+}
+
 estimate_parasitics -placement
 repair_clock_nets
