@@ -299,6 +299,7 @@ module wce_tb;
   localparam int DATA_ONE = 2;
   localparam int DATA_RUNS = 3;
   localparam int DATA_HIGH = 4;
+  localparam int DATA_CLEAN = 5;
 
   localparam real RING_PERIOD = 20.0;
   localparam int MBIST_CYCLES = 2560;
@@ -438,12 +439,36 @@ module wce_tb;
     return data_of(tail, head);
   endfunction
 
+  // data whose candidate of one head has no run longer than three, while each other candidate holds a run of
+  // nine. Candidate h is candidate head XOR the response of head ^ h, so the window of nine bits that copies
+  // that response, or its complement, is constant in candidate h.
+  function automatic logic [63:0] clean_data(input logic [2:0] head);
+    logic [63:0] tail;
+    logic [63:0] response;
+    bit previous;
+    bit flip;
+    int turn;
+    previous = head[2];
+    turn = random_below(7);
+    for (int window = 0; window < 7; window++) begin
+      response = response_of(3'(1 + (window + turn) % 7));
+      flip = response[9 * window] == previous;
+      for (int j = 0; j < 9; j++) begin
+        tail[9 * window + j] = response[9 * window + j] ^ flip;
+      end
+      previous = tail[9 * window + 8];
+    end
+    tail[63] = !previous;
+    return data_of(tail, head);
+  endfunction
+
   function automatic logic [63:0] next_data();
     int pick;
     if (data_style == DATA_RUNS) return run_data();
     if (data_style == DATA_ZERO) return 64'd0;
     if (data_style == DATA_ONE) return {64{1'b1}};
     if (data_style == DATA_HIGH) return data_of({64{1'b1}}, 3'd0);
+    if (data_style == DATA_CLEAN) return clean_data(3'(random_word()));
     pick = random_below(20);
     if (pick == 0) return 64'd0;
     if (pick == 1) return {64{1'b1}};
@@ -1409,18 +1434,28 @@ module wce_tb;
     return found;
   endfunction
 
-  task automatic mbist_run(output int start_cycle, output int done_cycle, input string what);
+  // with an SRAM to watch, its fail bit is read instead of the status for the first 1,500 cycles, and seen
+  // gives the cycles from the start to the read that first showed it
+  task automatic mbist_run(output int start_cycle, output int done_cycle, output int seen, input int watched,
+                           input string what);
     logic [7:0] status;
+    logic [7:0] fails;
     bit seen_running;
     ring_write(MBIST_CTRL, 8'h01);
     start_cycle = ring_taken_cycle;
     bist_start_cycle = start_cycle;
     seen_running = 1'b0;
+    seen = -1;
     ring_wait(16);
     forever begin
-      ring_read(MBIST_STATUS, status);
-      if (status[0]) seen_running = 1'b1;
-      if (seen_running && status[1] && !status[0]) break;
+      if (watched >= 0 && seen < 0 && int'(cycle) - start_cycle < 1500) begin
+        ring_read((watched < 8) ? MBIST_FAIL0 : MBIST_FAIL1, fails);
+        if (fails[watched % 8]) seen = ring_taken_cycle - start_cycle;
+      end else begin
+        ring_read(MBIST_STATUS, status);
+        if (status[0]) seen_running = 1'b1;
+        if (seen_running && status[1] && !status[0]) break;
+      end
       if (int'(cycle) - start_cycle > 8000) abort($sformatf("%s: MBIST not done after 8000 cycles", what));
       ring_wait(2);
     end
@@ -1478,15 +1513,23 @@ module wce_tb;
     int    start_cycle;
     int    done_cycle;
     int    waited;
+    int    seen;
     power_on(1'b0);
     credit_mode = CREDIT_PROMPT;
     beat_mode = BEAT_RANDOM;
     gap_percent = 20;
 
+    // March C- reads zeros first, so the bit held at 1 fails the read of element 1 at operation
+    // 256 + 2 x 0x4d, and its fail bit shows before the reads of ones reach it at operation 768 + 2 x 0x4d
     if ($value$plusargs("sram_fault=%s", fault)) begin
       sram = fault_sram(fault);
       if (sram < 0) abort($sformatf("no SRAM number for the fault path %s", fault));
-      mbist_run(start_cycle, done_cycle, "fault");
+      mbist_run(start_cycle, done_cycle, seen, sram, "fault");
+      $display("fail bit of SRAM %0d first read %0d cycles after the start", sram, seen);
+      if (seen < 0 || seen >= 768 + 2 * 'h4d) begin
+        fail($sformatf("fail bit of SRAM %0d not seen before the reads of ones reach the stuck bit (first seen %0d cycles after the start)",
+                       sram, seen));
+      end
       ring_wait(16);
       ring_expect(MBIST_STATUS, DONE, 8'h0f, "test with a stuck bit");
       ring_expect(MBIST_FAIL0, (sram < 8) ? 8'(1 << sram) : 8'h00, 8'hff, $sformatf("fail bits with SRAM %0d faulty", sram));
@@ -1587,7 +1630,7 @@ module wce_tb;
     // no test starts with the first update after either reset, after an odd and an even number of starts
     for (int round = 0; round < 2; round++) begin
       if (round == 1) begin
-        mbist_run(start_cycle, done_cycle, "before the resets");
+        mbist_run(start_cycle, done_cycle, seen, -1, "before the resets");
         bist_start_cycle = -1;
       end
       core_reset(8);
@@ -2070,6 +2113,14 @@ module wce_tb;
     set_weights(15, 1, 15);
     queue_all(4, 1'b1);
     wait_drained(8000, "from the upper clamp");
+
+    // one clean candidate in every block near the upper clamp, so that each scorer position wins searches
+    // with scores above 2,048
+    set_weights(8, 15, 0);
+    data_style = DATA_CLEAN;
+    queue_all(16, 1'b1);
+    wait_drained(12000, "clean candidates near the upper clamp");
+    data_style = DATA_MIXED;
 
     // blocks arriving one by one around the searches
     set_weights(4, 2, 1);
