@@ -130,7 +130,21 @@ $(eval $(call stage_corners,$(P),4_cts,cts,$(P)/3_place.odb,$(PART_TOP),$(PART_S
 $(eval $(call stage_corners,$(P),5_1_grt,global_route,$(P)/4_cts.odb,$(PART_TOP),$(PART_SDC),$(PART_SDC_FILES),CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(PART_MAX_ROUTING_LAYER)))
 $(eval $(call stage_corners,$(P),5_2_route,detail_route,$(P)/5_1_grt.odb,$(PART_TOP),$(PART_SDC),,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(PART_MAX_ROUTING_LAYER)))
 $(eval $(call stage_corners,$(P),5_3_fill,fill,$(P)/5_2_route.odb,$(PART_TOP),$(PART_SDC),,CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)'))
-$(eval $(call stage_corners,$(P),5_4_eco,eco,$(P)/5_3_fill.odb,$(PART_TOP),$(PART_SDC),$(PART_SDC_FILES),CLOCK_TREE_BUILT=1 ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS)))
+
+# Vt swaps chosen on the extracted database, then made on the database as
+# routed, since extraction drops the router's patches: folder, top, sdc,
+# inputs beyond the filled database, libraries of both corners
+define eco_stage
+$(1)/keys/5_4_eco: $(1)/5_3_fill.odb flow/eco.tcl flow/eco_apply.tcl flow/load_corners.tcl flow/legalize.tcl $(4) FORCE
+	$$(call key,$(1)/5_3_fill.odb flow/eco.tcl flow/eco_apply.tcl flow/load_corners.tcl flow/legalize.tcl $(4),$$(SETTINGS) ECO_HOLD_FLOOR_PS=$$(ECO_HOLD_FLOOR_PS))
+$(1)/5_4_eco.odb: $(1)/keys/5_4_eco $(FAST_COMB_LIBS)
+	IN=$(1)/5_3_fill.odb OUT=$(1)/5_4_eco.swaps TOP=$(2) SDC=$(3) CLOCK_TREE_BUILT=1 \
+	ECO_HOLD_FLOOR_PS=$$(ECO_HOLD_FLOOR_PS) $(5) \
+	openroad -no_init -no_splash -threads $$(THREADS) -exit -log $(1)/logs/5_4_eco.log flow/eco.tcl > /dev/null
+	IN=$(1)/5_3_fill.odb SWAPS=$(1)/5_4_eco.swaps OUT=$$@ \
+	openroad -no_init -no_splash -threads $$(THREADS) -exit -log $(1)/logs/5_4_eco_apply.log flow/eco_apply.tcl > /dev/null
+endef
+$(eval $(call eco_stage,$(P),$(PART_TOP),$(PART_SDC),$(PART_SDC_FILES),))
 $(eval $(call stage_corners,$(P),6_final,final,$(P)/5_4_eco.odb,$(PART_TOP),$(PART_SDC),,CLOCK_TREE_BUILT=1))
 
 # stream out: the kit's cells merged into the routed DEF; the sram has no

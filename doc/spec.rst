@@ -516,6 +516,25 @@ first outline 2,592 sites by 270 rows (139.97 x 72.90 um). The derivation
 takes a partition's outline equal to its core, so any margin between the
 two adds to the die in both directions.
 
+The outline at RTL freeze comes from the routed partition of run 012,
+whose cells take 8,899 um2 and its two SRAMs 1,404 um2. At 54% that
+content needs a core of 19,080 um2. The partition's core is 182.844 x
+107.460 um (19,648 um2, 52.7% used), inside an outline of 185.004 x
+109.620 um with margins of 1.08 um, and the die follows from it.
+
+====================== ============================================ ===========
+item                   derivation                                   value
+====================== ============================================ ===========
+partition outline      core plus 1.08 um margins on every side      185.004 x
+                                                                    109.620 um
+channel                partition pitch less the partition width,    10.260 um
+                       on the 0.432 um placement grid
+top strip height       SRAM height plus halos, on the row grid      46.170 um
+die width              4 partitions, 3 channels, 5.184 um margins   781.164 um
+die height             strip, partition and a 1 um north band       156.790 um
+die outline            781.164 / 156.790                            4.98:1
+====================== ============================================ ===========
+
 Placement
 ~~~~~~~~~
 

@@ -1,7 +1,10 @@
 source [file join [file dirname [info script]] load_corners.tcl]
 
 # extracted parasitics of the routed and filled database, read back for each
-# corner, since extraction in a session of two corners annotates only one
+# corner, since extraction in a session of two corners annotates only one.
+# Extraction drops the router's patches from the database in memory, so
+# this session only chooses the swaps, and flow/eco_apply.tcl makes them
+# on the database as it was
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef [file rootname $::env(OUT)].spef
 write_spef $spef
@@ -101,4 +104,11 @@ foreach inst [get_cells *] {
 }
 puts [format "slvt cells %d of %d (%.1f%%)" $slvt $count [expr {100.0 * $slvt / max($count, 1)}]]
 
-write_db $::env(OUT)
+set file [open $::env(OUT) w]
+foreach inst [get_cells *] {
+  set cell [get_property $inst ref_name]
+  if {[string match *_SL $cell]} {
+    puts $file "[[sta::sta_to_db_inst $inst] getName] $cell"
+  }
+}
+close $file
