@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set swaps 0
 set file [open $::env(SWAPS)]
 while {[gets $file line] >= 0} {
-  lassign $line name cell
+  lassign [split $line] name cell
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $cell]
   if {$inst eq "NULL" || $master eq "NULL"} {
