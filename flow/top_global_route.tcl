@@ -16,7 +16,10 @@ set_propagated_clock [all_clocks]
 # them). The tree stage repaired slew and load with placement parasitics.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -phases {WNS_PATH WNS_CONE LAST_GASP}
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+# the tree stage left hold 20 ps clear with placement parasitics; here only
+# misses and near misses are taken, since each buffer reroutes its nets
+# and 1,021 endpoints under the 20 ps margin took over 20 minutes
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
