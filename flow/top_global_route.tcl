@@ -15,12 +15,18 @@ set_propagated_clock [all_clocks]
 # partition lie half a partition's height from any row (DPL-0036 on 54 of
 # them). The tree stage repaired slew and load with placement parasitics.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -phases {WNS_PATH WNS_CONE LAST_GASP}
-# the tree stage left hold 20 ps clear with placement parasitics; here only
-# misses and near misses are taken, since each buffer reroutes its nets
-# and 1,021 endpoints under the 20 ps margin took over 20 minutes
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair with global route parasitics reroutes the nets of every buffer it
+# tries, and took 15 minutes for 36 setup endpoints and over 20 for hold,
+# so repair reads placement parasitics here and the changed nets are
+# routed again once, at the end. Hold keeps a 10 ps margin for the
+# difference.
+estimate_parasitics -placement
 global_route -start_incremental
+repair_timing -setup -repair_tns 100 -phases {WNS_PATH WNS_CONE LAST_GASP}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 legalize
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 check_placement -verbose
