@@ -25,6 +25,11 @@ report_worst_slack -min
 # difference.
 estimate_parasitics -placement
 global_route -start_incremental
+
+# long wires get a repeater every 60 um rather than the stock 151, since a
+# beat register bit at the top of a channel drove 90 um of routed wire
+# with a 982 ps delay that the placement estimate does not show
+repair_design -max_wire_length 60
 repair_timing -setup -repair_tns 100 -phases {WNS_PATH WNS_CONE LAST_GASP}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 legalize
