@@ -552,8 +552,12 @@ and repeaters.
 
 Registers that take a port straight to their data input, such as the beat
 register, and registers that drive a port through at most one gate, such
-as the lanes' outputs, are held at the row point nearest their pin during
-global placement and legalized afterwards. The port budgets leave such a
+as the lanes' outputs, are held at the strip row point nearest their pin
+during global placement and legalized afterwards, and the port buffers go
+to the same points. Rows in the channels are left out, since a register at
+a channel's top sends its fanout down the channel, and repeaters that
+repair puts on the straight line over a partition are legalized into the
+channels' tops and routed round the partition. The port budgets leave such a
 path under 700 ps, most of which the wire over a partition's height takes,
 while the register's other side has the whole cycle. Left to the placer,
 the beat register moved toward the middle of its loads and missed by

@@ -3,11 +3,15 @@ source [file join [file dirname [info script]] load_corners.tcl]
 set reports [file join [file dirname $::env(OUT)] reports]
 file mkdir $reports
 
-# signals from M2, the tree from M4, both up to M7
+# signals from M2, the tree from M4, both up to M7. Layers by resistance:
+# without it long nets of the strip stayed on M2 to M5 and went round the
+# partitions, -316 ps of setup and -95 ps of hold before repair, against
+# -16 and +10 ps with it on the same placement
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations 50 -resistance_aware \
+  -congestion_report_file $reports/5_1_congestion.rpt -verbose
 set_propagated_clock [all_clocks]
 
 # repair_design is left out: it legalises its own repeaters with the

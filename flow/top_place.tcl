@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # registers that take a port straight to D, or drive one through one gate
-# (registers with two loads at most), and that gate, are held at the row
-# point nearest their pin through global placement: the port budgets leave
+# (registers with two loads at most), and that gate, are held at the strip
+# row point nearest their pin through global placement: the port budgets leave
 # under 700 ps, most of which the wire over a partition's height takes,
 # while the register's other side has the whole period to reach along the
 # strip
@@ -48,10 +48,35 @@ proc port_registers {bterm} {
   return $found
 }
 
+# rows of the strip alone: a register held at the top of a channel sent
+# its fanout down the channel, and repeaters that repair put on the
+# straight line over a partition were legalised into the channels' tops
+# and routed round the partition (run 013)
+set strip_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PART_MASTER)} {
+    set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+  }
+}
 set rows {}
 foreach row [$block getRows] {
-  lappend rows [$row getBBox]
+  if {[[$row getBBox] yMax] <= $strip_top} {
+    lappend rows [$row getBBox]
+  }
 }
+proc place_at_pin {inst pin_x pin_y rows} {
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach box $rows {
+    set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - $width)}]
+    set distance [expr {abs($x - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x [$box yMin]]
+    }
+  }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+}
+
 set held {}
 foreach bterm [$block getBTerms] {
   set registers [port_registers $bterm]
@@ -63,16 +88,7 @@ foreach bterm [$block getBTerms] {
     if {[dict exists $held [$inst getName]] || [[$inst getMaster] isBlock] || [$inst isFixed]} {
       continue
     }
-    set width [[$inst getMaster] getWidth]
-    set best ""
-    foreach box $rows {
-      set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - $width)}]
-      set distance [expr {abs($x - $pin_x) + abs([$box yMin] - $pin_y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $x [$box yMin]]
-      }
-    }
-    $inst setLocation [lindex $best 1] [lindex $best 2]
+    place_at_pin $inst $pin_x $pin_y $rows
     $inst setPlacementStatus FIRM
     dict set held [$inst getName] $inst
   }
@@ -89,6 +105,22 @@ foreach inst [dict values $held] {
 repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
 buffer_ports
+
+# port buffers go to the strip below their pin as well, since those of
+# north pins would otherwise be legalised into the channels' tops
+foreach bterm [$block getBTerms] {
+  lassign [$bterm getFirstPinLocation] status pin_x pin_y
+  set net [$bterm getNet]
+  if {!$status || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isFixed]} {
+      place_at_pin $inst $pin_x $pin_y $rows
+    }
+  }
+}
 estimate_parasitics -placement
 
 # a fanout bound in the flow alone, so that repair builds buffer trees for

@@ -78,3 +78,39 @@ repair::
 The 10,244 hold buffers serve mostly the scan paths, where a flop's QN
 drives the next flop's SI directly and the 20 ps margin asks for a delay
 on about every second hop.
+
+Global route
+------------
+
+The flow's global route stage, shared with the partition, stopped in
+``repair_design`` (DPL-0036): the resizer legalizes its own repeaters at
+the legaliser's default reach of 100 rows, and 54 repeaters on wires over
+a partition lay half a partition's height from any row. The top now has a
+global route stage of its own (flow/top_global_route.tcl) without
+``repair_design``. Repair with global-route parasitics reroutes every net
+that it touches: setup repair of 36 endpoints took 15 minutes, and hold
+repair of 1,021 endpoints under a 20 ps margin (202 under 5 ps) had not
+ended after 20 minutes. The stage now repairs on placement parasitics
+inside one incremental global route.
+
+The routed parasitics then showed what the placement estimate hides::
+
+   worst slack max -316.66     (global route parasitics, before repair)
+   worst slack min -94.76
+   worst slack max -255.87     (after repair on placement parasitics)
+   worst slack min -88.52
+
+   1   83.8  31.6   31.5  745.1 v wire19601/Y (BUFx6f_ASAP7_75t_L)
+   1    0.7  69.2  785.1 1530.1 v wire19600/Y (BUFx6f_ASAP7_75t_L)
+
+The two repeaters stand at the tops of the first and second channels,
+190 um apart at the same height: repair placed them on the straight line
+from a beat register bit, held at a channel's top near its north pin,
+across partition 1, and legalization took them to the nearest rows. The
+router had no way over the partition below M7 and went round it on M2 to
+M5 (about 500 um of guides). The placement now holds port registers and
+port buffers in the strip rows alone; placed, with the func SDC and ideal
+clocks, the top then meets setup with +15.7 ps to spare::
+
+   setup wns 15.7 ps, tns 0.0 ps, failing endpoints 0
+   15.7    19 u_dist.part[2].order_read[0]_reg/QN blk_track[8]_reg/D

@@ -22,10 +22,18 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
 011    songea_wce   clock tree, stopped in   n/a (3)   n/a        -240   n/a       n/a   122,481 (die)
                     hold repair
 012    wce_part     GDS, SLVT in repair      -25.4     -2.2       +15.9  0         0     20,280 (die)
+013    songea_wce   global route, port       -7.6 (4)  n/a        +17.8  0         n/a   122,481 (die)
+                    registers, tree joins
+014    wce_part     Vt swap ECO on run 012   +0.6 (5)  0          +14.8  0         n/a   20,280 (die)
+015    wce_part     GDS and sign-off, clean  +1.8      0          +14.8  0         0     20,280 (die)
+                    clone (SIGNOFF PASS)
 ====== ============ ======================== ========= ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.
 (1) before placement, ideal clocks, without timing repair.
 (2) ideal clocks; the search takes 43 cycles, over the 40-cycle bound.
 (3) -185 ns, set by the first partition view's 7,875 fF scan_en pin.
+(4) after the tree, placement parasitics; the global route figures are in
+    the record.
+(5) OpenROAD's extraction, func SDC; sign-off was not run on the trial.
 Each run has its record in this folder.
