@@ -13,7 +13,7 @@ BUMP_PAD = 16
 BUMP_BAD = tests/cases/bumps_channel_vdd_sw
 TOP_SETTINGS = $(SETTINGS) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) BUMP_PAD=$(BUMP_PAD)
 
-.PHONY: top-floorplan top-pdn top-cts top-route top-final top-bumps top-report top-image check-bumps check-bumps-bad
+.PHONY: top-floorplan top-pdn top-cts top-route top-final top-views top-bumps top-report top-image check-bumps check-bumps-bad
 
 # stage, script, input, inputs that the result depends on beyond the
 # previous stage, the script and the constraints
@@ -53,6 +53,18 @@ $(eval $(call top_stage_corners,5_3_fill,fill,$(T)/5_2_route.odb,CLOCK_TREE_BUIL
 $(eval $(call eco_stage,$(T),$(TOP_TOP),$(TOP_SDC),$(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB),THREADS=$(TOP_THREADS) LIBS='$$(LIBS) $(TOP_PART_LIB)' FAST_LIBS='$$(FAST_LIBS) $(TOP_PART_FAST_LIB)'))
 $(eval $(call top_stage_corners,6_final,final,$(T)/5_4_eco.odb,CLOCK_TREE_BUILT=1))
 $(eval $(call stream,$(T),$(TOP_PART_LEF),$(TOP_TOP),$(P)/6_final.gds))
+
+# the top's views for the chip: abstract, and Liberty one corner a session
+# with the partition's view of the same corner
+TOP_SDC_VIEW = constraints/songea_wce_view.sdc
+$(T)/$(TOP_TOP).lef: $(T)/6_final.odb flow/part_abstract.tcl
+	IN=$< OUT=$@ openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(T)/logs/abstract.log \
+	  flow/part_abstract.tcl > /dev/null
+$(T)/$(TOP_TOP)_%.lib: $(T)/6_final.odb flow/part_view.tcl $(TOP_SDC_VIEW) $(P)/$(PART_TOP)_%.lib $(FAST_COMB_LIBS) $(TYPICAL_COMB_LIBS)
+	IN=$< OUT=$@ TOP=$(TOP_TOP) SDC=$(TOP_SDC_VIEW) CORNER=$* VIEW_LIBS='$(VIEW_LIBS_$*) $(P)/$(PART_TOP)_$*.lib' \
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(T)/logs/view_$*.log flow/part_view.tcl > /dev/null
+TOP_VIEWS = $(T)/$(TOP_TOP).lef $(foreach corner,slow typical fast,$(T)/$(TOP_TOP)_$(corner).lib)
+top-views: $(TOP_VIEWS)
 
 top-floorplan: $(T)/2_1_floorplan.odb
 top-pdn: $(T)/2_2_pdn.odb

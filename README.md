@@ -9,67 +9,66 @@ and four copies of the partition `wce_part` on a switched rail.
 
 ![routed partition](runs/images/012_wce_part_route.png)
 
-The picture is the routed partition of run 012: signal and clock wires
-over the two window SRAMs at the west and east ends, with the supply grid
-and fill hidden.
+The picture is the routed partition of runs 012 and 015 (the same wires):
+signal and clock wires over the two window SRAMs at the west and east
+ends, with the supply grid and fill hidden.
 
-**Status: not signed off.** The partition has been taken to GDS twice:
-run 009 went through one whole `signoff run` (SIGNOFF FAIL), and run 012,
-with SLVT cells and path repair, routes at -25.4 ps with hold met but has
-not been signed off yet. The top has been placed
-and scan-stitched; its clock tree stage stopped on the first partition
-views (run 011), so it has no routed database, GDS or sign-off run yet.
+**Status: not signed off.** The partition `wce_part` passes sign-off:
+run 015, rebuilt from a clean clone to GDS, ended SIGNOFF PASS (27 checks
+passed, the rest not applicable). The top `songea_wce` is routed for the
+first time in run 016 and has not passed sign-off; its figures below are
+from that run. RTL freeze is declared at commit 8561dcd.
 
 ## Targets and results
 
-Figures come from the runs named in the table. Run 009 is the partition
-RTL of commit 9339cf4 through the flow of commit 8af4d6c, run 012 the same
-RTL through the flow of commit 4e53de5, and run 011 the top RTL of commit
-1b7c6bb; the bench figures come from `signoff run signoff/songea_wce.toml
---only lock,design,bench,coverage` on commit 1b7c6bb.
+Run 015 is the partition RTL of commit 9339cf4 through the flow of commit
+76ac8ea, signed off with the bench of commit 3baaf0a. Run 016 is the top
+RTL of commit 8561dcd through the flow of commit 73e5672 on run 015's
+views. CI figures are from the commit named in the Use section.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition placed -47.3 ps, routed -25.4 ps (run 012); top placed -178.6 ps (ideal clocks) | runs 011, 012 |
-| hold at FF | >= 0 | partition routed +15.9 ps (+29.1 ps at SS) | run 012 |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +1.8 ps (sign-off); top: see run 016 | runs 015, 016 |
+| hold at FF | >= 0 | partition +14.8 ps (sign-off) | run 015 |
 | throughput, 32 tracks | >= 5,400 Mb/s | 5,442.2 Mb/s | bench, workload run |
 | track interval | <= 320 cycles | 320 cycles | bench, workload run |
-| bench runs | all pass | 12 of 12 on the RTL and on both partition netlists | bench, gatesim on run 009 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff --only coverage |
-| mutants | 85% of 30, 70% of 20 in control | top 93.3% and 85%; partition's own 83.3% | CI, run 009 |
-| cells | partition 50,000 (75,000 synthesized), top 24,000 | partition 52,268 synthesized, 65,226 routed (run 009); top 16,160 synthesized | runs 009, 011 |
-| die outline | 5:1 | 781.2 x 156.8 um, 4.98:1 | run 007 |
-| partition utilization | 54% final | 50.3% routed | run 009 |
-| channels | <= 12 um | 10.26 um | run 007 |
-| SLVT share | <= 25% | 9.3% of the partition's cells at global route | run 012 |
-| scan chains | <= 800 flops | partition 10 x 657; top 7 x 733 on clk, 1 x 121 on ring_clk; shift simulation passes all 48 | runs 009, 011 |
-| partition IR drop | 0.6% at workload power | 0.32% | run 009 |
-| static IR drop, both levels | 3% at 1.25 x workload power | not run (no routed top) | |
-| DRC, LVS | clean | partition 0 markers, LVS traced clean (run 009); run 012 routed with 0 router markers | runs 009, 012 |
+| bench runs | all pass | 12 of 12 on the RTL and on the partition's final netlist (gatesim 24 of 24) | run 015 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, CI |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 70% (run 015); top 96.7% and 85% | run 015, CI |
+| cells | partition about 25,000 logic (estimate), top 12,000 | partition 52,268 synthesized, 70,457 placed; top 16,111 synthesized | runs 015, 016 |
+| die outline | 5:1 | 781.164 x 156.790 um, 4.98:1 | doc/spec.rst |
+| partition utilization | 54% | 52.7% routed | run 015 |
+| channels | <= 12 um | 10.26 um | doc/spec.rst |
+| SLVT share | <= 25% | partition 9.6% | run 015 |
+| scan chains | <= 800 flops | partition 10 x 657; top 7 x 750 on clk, 1 x 121 on ring_clk | runs 015, 016 |
+| partition IR drop | 0.6% at workload power | 0.32% | run 015 |
+| static IR drop, both levels | 3% at 1.25 x workload power | see run 016 | run 016 |
+| DRC, LVS | clean | partition 0 markers, LVS traced clean | run 015 |
 | four-state simulations | no unknown after reset or past a clamp | pass on the RTL | CI |
-| clamp structure | every partition output clamped | pass on the top netlist | CI |
-
+| clamp structure | every partition output clamped | pass on the synthesized top | CI |
 ## What is closed and what is open
 
-Closed: the specification (doc/spec.rst), interface (doc/interface.rst),
-review table (doc/design_review.rst) and integration notes
-(doc/integration.rst); the reference model (model/) with generated vector
-cases (tests/cases/); the full-size RTL of both levels; the self-checking
-testbench (tb/wce_tb.sv) with full line and branch coverage; constraints for
-every mode; the flow of both levels from synthesis to GDS and timing views;
-the partition's first routed database; the project's own checks (floorplan
-and scan targets, bump map, clamp structure, four-state reset and
-power-down simulations, scan shift, flat timing, SLVT share, IR drop), each
-with a run on a bad input.
+Closed: the specification (doc/spec.rst) with the outline at RTL freeze,
+interface (doc/interface.rst), review table (doc/design_review.rst) and
+integration notes (doc/integration.rst); the reference model (model/)
+with generated vector cases (tests/cases/); the full-size RTL of both
+levels, frozen at commit 8561dcd; the self-checking testbench
+(tb/wce_tb.sv) with full line and branch coverage; constraints for every
+mode; the flow of both levels from synthesis to GDS and timing views,
+with a Vt swap ECO stage on the routed database; the partition's sign-off
+(run 015, SIGNOFF PASS); the project's own checks (floorplan and scan
+targets, bump map, clamp structure, four-state reset and power-down
+simulations, scan shift, flat timing, SLVT share, IR drop), each with a
+run on a bad input.
 
-Open, with their figures in signoff/pending: setup and hold at both levels
-(the partition's path states and scorers, 25 ps short routed in run 012; the
-top's paths from the north pins to the beat register, 179 ps short
-placed), the sign-off of run 012, the partition's own mutant
-score, the top's clock tree, routing, GDS and sign-off, flat timing
-and the IR drop of both levels together, the scan shift on the top's final
-netlist (all 48 chains shift clean on the routed partition and the top's
-stitched placement of run 011), and RTL freeze.
+Open, with their figures in signoff/pending: the top's sign-off, flat
+timing, the scan shift on the top's final netlist and the IR drop of both
+levels together. The first routed top (run 016) was routed before two
+causes of its timing were found; run 017 carries the fixes (port
+registers in the strip rows, layers by resistance in global route).
+`make signoff` has not yet run as one command from a clean checkout: the
+partition's part of it ran in a clean clone (run 015), and the top's
+stages and checks were run there one by one.
 
 ## Use
 
