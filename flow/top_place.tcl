@@ -95,6 +95,23 @@ foreach bterm [$block getBTerms] {
 }
 puts "port registers held at their pins: [dict size $held]"
 
+# the nets from partition outputs to their clamp gates take no buffer, here
+# or in the placer's own repair, since a buffer there would sit on VDD_AO
+# with its input floating while VDD_SW is off
+set clamped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(PART_MASTER)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+      incr clamped
+    }
+  }
+}
+puts "partition output nets held unbuffered: $clamped"
+
 # global placement around the fixed partitions and SRAMs
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 foreach inst [dict values $held] {

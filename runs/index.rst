@@ -27,6 +27,9 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
 014    wce_part     Vt swap ECO on run 012   +0.6 (5)  0          +14.8  0         n/a   20,280 (die)
 015    wce_part     GDS and sign-off, clean  +1.8      0          +14.8  0         0     20,280 (die)
                     clone (SIGNOFF PASS)
+016    songea_wce   global route, strip      -26.5     -0.2       -12.1  0         n/a   122,481 (die)
+                    port registers, layers
+                    by resistance
 ====== ============ ======================== ========= ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.

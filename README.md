@@ -15,60 +15,65 @@ ends, with the supply grid and fill hidden.
 
 **Status: not signed off.** The partition `wce_part` passes sign-off:
 run 015, rebuilt from a clean clone to GDS, ended SIGNOFF PASS (27 checks
-passed, the rest not applicable). The top `songea_wce` is routed for the
-first time in run 016 and has not passed sign-off; its figures below are
-from that run. RTL freeze is declared at commit 8561dcd.
+passed, the rest not applicable). The top `songea_wce` has been placed,
+given its clock tree and globally routed on run 015's views (run 016); it
+has no routed database, GDS or sign-off run yet. RTL freeze is declared
+at commit 8561dcd: an RTL change after it needs a reason from a report, a
+review or a failing test, written in its commit.
 
 ## Targets and results
 
 Run 015 is the partition RTL of commit 9339cf4 through the flow of commit
 76ac8ea, signed off with the bench of commit 3baaf0a. Run 016 is the top
-RTL of commit 8561dcd through the flow of commit 73e5672 on run 015's
-views. CI figures are from the commit named in the Use section.
+RTL of commit 8561dcd through the flow of commit 8aec1f6 on run 015's
+views. The bench and mutant figures of the top come from `signoff run
+signoff/songea_wce.toml --only lock,design,bench,coverage,mutants` on
+commit d6e2846.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +1.8 ps (sign-off); top: see run 016 | runs 015, 016 |
-| hold at FF | >= 0 | partition +14.8 ps (sign-off) | run 015 |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +1.8 ps (sign-off); top -26.5 ps at global route | runs 015, 016 |
+| hold at FF | >= 0 | partition +14.8 ps (sign-off); top -12.1 ps at global route | runs 015, 016 |
 | throughput, 32 tracks | >= 5,400 Mb/s | 5,442.2 Mb/s | bench, workload run |
 | track interval | <= 320 cycles | 320 cycles | bench, workload run |
-| bench runs | all pass | 12 of 12 on the RTL and on the partition's final netlist (gatesim 24 of 24) | run 015 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, CI |
-| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 70% (run 015); top 96.7% and 85% | run 015, CI |
-| cells | partition about 25,000 logic (estimate), top 12,000 | partition 52,268 synthesized, 70,457 placed; top 16,111 synthesized | runs 015, 016 |
+| bench runs | all pass | 12 of 12 on the RTL; gatesim 24 of 24 on the partition's final netlist | run 015 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | run 015, top functions |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 70%; top 96.7% and 85% | run 015, top functions |
+| cells (estimates) | about 25,000 a partition, 12,000 top | partition 52,268 synthesized, 70,457 placed; top 16,134 synthesized | runs 015, 016 |
 | die outline | 5:1 | 781.164 x 156.790 um, 4.98:1 | doc/spec.rst |
 | partition utilization | 54% | 52.7% routed | run 015 |
-| channels | <= 12 um | 10.26 um | doc/spec.rst |
+| channels | <= 12 um | 10.26 um | run 015 |
 | SLVT share | <= 25% | partition 9.6% | run 015 |
-| scan chains | <= 800 flops | partition 10 x 657; top 7 x 750 on clk, 1 x 121 on ring_clk | runs 015, 016 |
+| scan chains | <= 800 flops | partition 10 x 657; top 7 x 733 on clk, 1 x 121 on ring_clk | runs 015, 016 |
+| scan shift | every chain shifts | the partition's 10 chains shift on run 015's netlist; the top's 48 chains trace on the globally routed netlist, their shift run was not finished | run 016 |
 | partition IR drop | 0.6% at workload power | 0.32% | run 015 |
-| static IR drop, both levels | 3% at 1.25 x workload power | see run 016 | run 016 |
+| static IR drop, both levels | 3% at 1.25 x workload power | not run (no routed top) | |
 | DRC, LVS | clean | partition 0 markers, LVS traced clean | run 015 |
 | four-state simulations | no unknown after reset or past a clamp | pass on the RTL | CI |
-| clamp structure | every partition output clamped | pass on the synthesized top | CI |
+| clamp structure | every partition output clamped | pass on the synthesized top; fails after placement (buffers before the clamps) | CI, run 016 |
+
 ## What is closed and what is open
 
 Closed: the specification (doc/spec.rst) with the outline at RTL freeze,
 interface (doc/interface.rst), review table (doc/design_review.rst) and
 integration notes (doc/integration.rst); the reference model (model/)
 with generated vector cases (tests/cases/); the full-size RTL of both
-levels, frozen at commit 8561dcd; the self-checking testbench
-(tb/wce_tb.sv) with full line and branch coverage; constraints for every
-mode; the flow of both levels from synthesis to GDS and timing views,
-with a Vt swap ECO stage on the routed database; the partition's sign-off
-(run 015, SIGNOFF PASS); the project's own checks (floorplan and scan
-targets, bump map, clamp structure, four-state reset and power-down
-simulations, scan shift, flat timing, SLVT share, IR drop), each with a
-run on a bad input.
+levels; the self-checking testbench (tb/wce_tb.sv) with full line and
+branch coverage; constraints for every mode; the flow of both levels from
+synthesis to GDS and timing views, with a Vt swap stage on the routed
+database; the partition's sign-off (run 015); the project's own checks
+(floorplan and scan targets, bump map, clamp structure, four-state reset
+and power-down simulations, scan shift, flat timing, SLVT share, IR drop),
+each with a run on a bad input.
 
-Open, with their figures in signoff/pending: the top's sign-off, flat
-timing, the scan shift on the top's final netlist and the IR drop of both
-levels together. The first routed top (run 016) was routed before two
-causes of its timing were found; run 017 carries the fixes (port
-registers in the strip rows, layers by resistance in global route).
-`make signoff` has not yet run as one command from a clean checkout: the
-partition's part of it ran in a clean clone (run 015), and the top's
-stages and checks were run there one by one.
+Open, with their figures in signoff/pending: the top's detailed routing,
+GDS and sign-off in its three modes; flat timing and the IR drop of both
+levels together; the clamp structure and scan shift on the top's final
+netlist; 37 slew misses at the port buffers of the north pins, which the
+formatter reaches across a partition's height (run 016); and one
+`make signoff` from a clean checkout. The partition's part of that run
+was made in a clean clone (run 015), its stages by make and its sign-off
+by the command, not as one `make signoff`.
 
 ## Use
 
