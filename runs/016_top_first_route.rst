@@ -62,9 +62,12 @@ func SDC (+23.0 ps); it has not been taken further.
 The scan shift check ran with run 015's partition netlist and the
 globally routed top (``make check-scan-shift TOP_NETLIST=...``): the
 partition's ten chains shifted clean, every top chain traced, the top's
-5,251 scan flops are all on a chain, and the clamp flop is flop 219 of
-chain 41. The simulation of the top's chains had not ended when this
-record was written.
+5,251 scan flops are all on a chain, the clamp flop is flop 219 of
+chain 41, and all 48 chains shifted clean (Verilator, 6 minutes to
+build)::
+
+   pass shift: songea_wce chain 47: 740 bits of pseudo-random then alternating bits out after 121 cycles
+   check-scan-shift: pass
 
 Detailed routing of this database was started on 10 threads and stopped
 after 30 minutes, still in its first pass (6,001 markers at 60%), so the

@@ -45,7 +45,7 @@ commit d6e2846.
 | channels | <= 12 um | 10.26 um | run 015 |
 | SLVT share | <= 25% | partition 9.6% | run 015 |
 | scan chains | <= 800 flops | partition 10 x 657; top 7 x 733 on clk, 1 x 121 on ring_clk | runs 015, 016 |
-| scan shift | every chain shifts | the partition's 10 chains shift on run 015's netlist; the top's 48 chains trace on the globally routed netlist, their shift run was not finished | run 016 |
+| scan shift | every chain shifts | all 48 chains shift clean on run 015's netlist with the top's globally routed netlist | run 016 |
 | partition IR drop | 0.6% at workload power | 0.32% | run 015 |
 | static IR drop, both levels | 3% at 1.25 x workload power | not run (no routed top) | |
 | DRC, LVS | clean | partition 0 markers, LVS traced clean | run 015 |
