@@ -85,15 +85,15 @@ make check-floorplan check-bumps         # floorplan, scan and bump-map targets
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit e8333ea in about 27
+`bash .ci/run` passed on a clean clone of commit 9da07ba in about 23
 minutes on a loaded machine (17 steps: lock, model self-test, vector cases,
 function checks of both levels with the bench's twelve runs, coverage and
 the top's mutants, the partition flow through placement with its checks,
 early sign-off of both levels, the floorplan, bump and clamp checks and
 their bad cases, and the four-state simulations).
 
-`make signoff` runs for hours: the partition's routing alone took 74
-minutes on 10 threads (run 009). Its own checks that need the routed top
+`make signoff` runs for hours: the partition's detailed routing alone
+took 50 minutes on 8 threads (run 015). Its own checks that need the routed top
 (flat timing, IR drop of both levels, scan shift through the top) fail by
 name until the top is routed.
 
