@@ -80,6 +80,7 @@ by the command, not as one `make signoff`.
 ```
 make part-final                          # partition to GDS, views and reports
 make top-final                           # top to GDS, after the partition
+make top-views                           # the top's abstract and Liberty views
 make signoff                             # both levels from a clean checkout, then the own checks
 make check-floorplan check-bumps         # floorplan, scan and bump-map targets
 bash .ci/run                             # what continuous integration runs
