@@ -1,4 +1,5 @@
 THREADS ?= 4
+SIGNOFF_JOBS ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -228,7 +229,7 @@ OWN_CHECKS = check-floorplan-final check-bumps check-clamps check-scan-shift che
 signoff: part-final top-final
 	@failed=""; \
 	for level in $(PART_TOP) $(TOP_TOP); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -1,5 +1,6 @@
 include = "signoff/songea_wce.limits.toml"
 design = "designs/songea_wce.json"
+patience = 4
 
 [files]
 synth = "build/songea_wce/synth.v"
