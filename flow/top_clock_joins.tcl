@@ -91,7 +91,8 @@ foreach macro $macros {
 # registers held at their pins lie along the die's edges, and the tree
 # reached some of them through long wires, up to 190 ps after the median.
 # An ungated register more than 50 ps late moves to the leaf net within
-# 80 um whose estimated arrival comes nearest the median
+# 80 um whose estimated arrival comes nearest the median. A register behind
+# a clock gate stays, since a leaf of the root would drop its gating.
 set moved 0
 foreach flop $flops {
   lassign $flop sta_pin late
@@ -99,8 +100,7 @@ foreach flop $flops {
     continue
   }
   set pin [sta::sta_to_db_pin $sta_pin]
-  set driver [[$pin getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {![llength [branch [$pin getNet] [$root getName]]]} {
     continue
   }
   lassign [pin_center $pin] px py
