@@ -67,20 +67,24 @@ proc stitch {block chain flops row_height} {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$port getNet]
-  $port disconnect
-  $port connect $previous
   puts "chain $chain: [llength $band] flops"
 
-  # drop the constant that drove the port before
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    foreach iterm [$tied getITerms] {
-      if {[$iterm isOutputSignal] && [llength [$tied getITerms]] == 1} {
-        odb::dbInst_destroy [$iterm getInst]
-        odb::dbNet_destroy $tied
-        break
-      }
+  # The port keeps the buffer that drove its constant, now from the last
+  # flop, since that flop's output also drives its functional loads and a
+  # port needs a buffer of its own. The constant's cell goes.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set driver [[$port getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "scan_out\[$chain\] is not driven by a buffer"
+  }
+  set input [[$driver getInst] findITerm A]
+  set tied [$input getNet]
+  $input connect $previous
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+    set tie [lindex [$tied getITerms] 0]
+    if {[$tie isOutputSignal]} {
+      odb::dbInst_destroy [$tie getInst]
+      odb::dbNet_destroy $tied
     }
   }
 }
