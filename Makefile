@@ -134,18 +134,19 @@ $(eval $(call stage_corners,$(P),5_3_fill,fill,$(P)/5_2_route.odb,$(PART_TOP),$(
 
 # Vt swaps chosen on the extracted database, then made on the database as
 # routed, since extraction drops the router's patches: folder, top, sdc,
-# inputs beyond the filled database, libraries of both corners
+# inputs beyond the routed database, libraries of both corners, the routed
+# stage and this stage
 define eco_stage
-$(1)/keys/5_4_eco: $(1)/5_3_fill.odb flow/eco.tcl flow/eco_apply.tcl flow/load_corners.tcl flow/legalize.tcl $(4) FORCE
-	$$(call key,$(1)/5_3_fill.odb flow/eco.tcl flow/eco_apply.tcl flow/load_corners.tcl flow/legalize.tcl $(4),$$(SETTINGS) ECO_HOLD_FLOOR_PS=$$(ECO_HOLD_FLOOR_PS))
-$(1)/5_4_eco.odb: $(1)/keys/5_4_eco $(FAST_COMB_LIBS)
-	IN=$(1)/5_3_fill.odb OUT=$(1)/5_4_eco.swaps TOP=$(2) SDC=$(3) CLOCK_TREE_BUILT=1 \
+$(1)/keys/$(7): $(1)/$(6).odb flow/eco.tcl flow/eco_apply.tcl flow/load_corners.tcl flow/legalize.tcl $(4) FORCE
+	$$(call key,$(1)/$(6).odb flow/eco.tcl flow/eco_apply.tcl flow/load_corners.tcl flow/legalize.tcl $(4),$$(SETTINGS) ECO_HOLD_FLOOR_PS=$$(ECO_HOLD_FLOOR_PS))
+$(1)/$(7).odb: $(1)/keys/$(7) $(FAST_COMB_LIBS)
+	IN=$(1)/$(6).odb OUT=$(1)/$(7).swaps TOP=$(2) SDC=$(3) CLOCK_TREE_BUILT=1 \
 	ECO_HOLD_FLOOR_PS=$$(ECO_HOLD_FLOOR_PS) $(5) \
-	openroad -no_init -no_splash -threads $$(THREADS) -exit -log $(1)/logs/5_4_eco.log flow/eco.tcl > /dev/null
-	IN=$(1)/5_3_fill.odb SWAPS=$(1)/5_4_eco.swaps OUT=$$@ \
-	openroad -no_init -no_splash -threads $$(THREADS) -exit -log $(1)/logs/5_4_eco_apply.log flow/eco_apply.tcl > /dev/null
+	openroad -no_init -no_splash -threads $$(THREADS) -exit -log $(1)/logs/$(7).log flow/eco.tcl > /dev/null
+	IN=$(1)/$(6).odb SWAPS=$(1)/$(7).swaps OUT=$$@ \
+	openroad -no_init -no_splash -threads $$(THREADS) -exit -log $(1)/logs/$(7)_apply.log flow/eco_apply.tcl > /dev/null
 endef
-$(eval $(call eco_stage,$(P),$(PART_TOP),$(PART_SDC),$(PART_SDC_FILES),))
+$(eval $(call eco_stage,$(P),$(PART_TOP),$(PART_SDC),$(PART_SDC_FILES),,5_3_fill,5_4_eco))
 $(eval $(call stage_corners,$(P),6_final,final,$(P)/5_4_eco.odb,$(PART_TOP),$(PART_SDC),,CLOCK_TREE_BUILT=1))
 
 # stream out: the kit's cells merged into the routed DEF; the sram has no

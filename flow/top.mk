@@ -10,6 +10,7 @@ TOP_BUMPS = flow/bumps.csv
 TOP_PLACE_DENSITY = 0.60
 BUMP_PITCH = 40
 BUMP_PAD = 16
+TOP_REPAIR_HOLD_MARGIN_PS = 10
 BUMP_BAD = tests/cases/bumps_channel_vdd_sw
 TOP_SETTINGS = $(SETTINGS) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) BUMP_PAD=$(BUMP_PAD)
 
@@ -50,8 +51,24 @@ $(eval $(call top_stage_corners,4_cts,cts,$(T)/3_4_scan_stitch.odb,SRAM_MASTER=$
 $(eval $(call top_stage_corners,5_1_grt,top_global_route,$(T)/4_cts.odb,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PART_MASTER=$(PART_TOP)))
 $(eval $(call top_stage_corners,5_2_route,detail_route,$(T)/5_1_grt.odb,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER)))
 $(eval $(call top_stage_corners,5_3_fill,fill,$(T)/5_2_route.odb,CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)'))
-$(eval $(call eco_stage,$(T),$(TOP_TOP),$(TOP_SDC),$(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB),THREADS=$(TOP_THREADS) LIBS='$$(LIBS) $(TOP_PART_LIB)' FAST_LIBS='$$(FAST_LIBS) $(TOP_PART_FAST_LIB)'))
-$(eval $(call top_stage_corners,6_final,final,$(T)/5_4_eco.odb,CLOCK_TREE_BUILT=1))
+
+# setup and hold repair on the routed database, rerouting what it changed,
+# with parasitics extracted in a session ahead of it
+TOP_REPAIR_INPUTS = $(T)/5_3_fill.odb flow/extract.tcl flow/top_repair.tcl flow/load_corners.tcl flow/legalize.tcl \
+  $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB)
+TOP_REPAIR_SETTINGS = CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+  REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN_PS) FILL_CELLS='$(FILL_CELLS)'
+$(T)/keys/5_4_repair: $(TOP_REPAIR_INPUTS) FORCE
+	$(call key,$(TOP_REPAIR_INPUTS),$(TOP_SETTINGS) $(TOP_REPAIR_SETTINGS))
+$(T)/5_4_repair.odb: $(T)/keys/5_4_repair $(FAST_COMB_LIBS)
+	IN=$(T)/5_3_fill.odb OUT=$(T)/5_3_fill.spef \
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(T)/logs/5_4_extract.log flow/extract.tcl > /dev/null
+	IN=$(T)/5_3_fill.odb SPEF=$(T)/5_3_fill.spef OUT=$@ TOP=$(TOP_TOP) SDC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
+	LIBS='$(LIBS) $(TOP_PART_LIB)' FAST_LIBS='$(FAST_LIBS) $(TOP_PART_FAST_LIB)' $(TOP_REPAIR_SETTINGS) \
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(T)/logs/5_4_repair.log flow/top_repair.tcl > /dev/null
+
+$(eval $(call eco_stage,$(T),$(TOP_TOP),$(TOP_SDC),$(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB),THREADS=$(TOP_THREADS) LIBS='$$(LIBS) $(TOP_PART_LIB)' FAST_LIBS='$$(FAST_LIBS) $(TOP_PART_FAST_LIB)',5_4_repair,5_5_eco))
+$(eval $(call top_stage_corners,6_final,final,$(T)/5_5_eco.odb,CLOCK_TREE_BUILT=1))
 $(eval $(call stream,$(T),$(TOP_PART_LEF),$(TOP_TOP),$(P)/6_final.gds))
 
 # the top's views for the chip: abstract, and Liberty one corner a session

@@ -1,0 +1,93 @@
+source [file join [file dirname [info script]] load_corners.tcl]
+
+set block [ord::get_db_block]
+set reports [file join [file dirname $::env(OUT)] reports]
+file mkdir $reports
+
+# parasitics of the routed database, extracted in a session of its own,
+# since extraction drops the router's patches from the database in memory
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+set_propagated_clock [all_clocks]
+
+proc report_slack {label} {
+  puts [format "%s: setup wns %.1f ps tns %.1f ps (%d endpoints), hold wns %.1f ps (%d endpoints)" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::endpoint_violation_count max] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::endpoint_violation_count min]]
+}
+report_slack "routed"
+
+remove_fillers
+set top_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+grt::set_resistance_aware 1
+global_route -start_incremental
+
+# every cell's master and place before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Setup by sizing and buffering on the paths that the tree's skew between
+# the register branch and the port gates' branches left short, then hold
+# on the short hops between those branches, with a margin for the
+# difference between this timer and flat analysis
+repair_timing -setup -repair_tns 100 -skip_gate_cloning -phases {WNS_PATH WNS_CONE LAST_GASP}
+report_slack "after setup repair"
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS) -max_buffer_percent 80
+report_slack "after hold repair"
+
+# only new and resized cells move while the rest are held
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    dict set changed $name 1
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+legalize
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "cells added or resized: [dict size $changed]"
+
+# nets of every added, resized or moved cell are routed again
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] \
+        && ![dict exists $changed $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets to route again: [dict size $nets]"
+global_route -end_incremental -congestion_report_file $reports/5_4_congestion_repair.rpt
+
+detailed_route -output_drc $reports/5_4_repair_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+write_db $::env(OUT)
