@@ -58,3 +58,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops before placement and are stitched into chains by location after global placement"
+
+# clock-domain crossings between clk and ring_clk, and the board's inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_off_req"]
+reason = "power-off request from the board, asynchronous to clk, into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["config_ack_reg", "config_request_reg", "config_valid_reg", "status_ack_reg", "status_request_reg"]
+reason = "levels of the configuration and status handshakes between ring_clk and clk, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous assertion and synchronised release, one synchroniser for each clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["config_hold[*]_reg", "u_cfg.toggle_reg", "u_cfg.fresh_reg"]
+reason = "configuration word held by the ring while its request is open; clk copies it only in the cycle that the synchronised request marks"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status_hold[*]_reg"]
+reason = "status word held by clk while its request is open; the ring copies it only when the synchronised request changes"
