@@ -223,14 +223,22 @@ part-image: $(P)/3_place.png
 
 # sign-off: both levels from a clean checkout to GDS, the partition's run
 # first since the top's reads its verdict, then the project's own checks;
-# every step runs, and the target fails if any of them failed
+# every step runs, and the target fails if any of them failed. With make -j 2
+# the partition's run goes on while the top is built.
 OWN_CHECKS = check-floorplan-final check-bumps check-clamps check-scan-shift check-four-state-reset \
   check-four-state-power-down check-flat-timing check-slvt check-ir
-.PHONY: signoff check-floorplan-final
-signoff: part-final top-final
+.PHONY: signoff signoff-part signoff-top check-floorplan-final
+signoff-part: part-final
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(PART_TOP).toml --out $(BUILD)/signoff/$(PART_TOP) -j $(SIGNOFF_JOBS); \
+	  echo $$? > $(BUILD)/signoff/$(PART_TOP).status
+signoff-top: top-final signoff-part
+	signoff run signoff/$(TOP_TOP).toml --out $(BUILD)/signoff/$(TOP_TOP) -j $(SIGNOFF_JOBS); \
+	  echo $$? > $(BUILD)/signoff/$(TOP_TOP).status
+signoff: signoff-part signoff-top
 	@failed=""; \
 	for level in $(PART_TOP) $(TOP_TOP); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	  [ "$$(cat $(BUILD)/signoff/$$level.status 2> /dev/null)" = 0 ] || failed="$$failed $$level"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -19,6 +19,13 @@ proc report_slack {label} {
 }
 report_slack "routed"
 
+# a routed database that meets setup and hold passes through unchanged
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  puts "no repair needed"
+  write_db $::env(OUT)
+  return
+}
+
 remove_fillers
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
