@@ -11,6 +11,8 @@ TOP_PLACE_DENSITY = 0.60
 BUMP_PITCH = 40
 BUMP_PAD = 16
 TOP_REPAIR_HOLD_MARGIN_PS = 10
+# 0 passes the routed database through the repair stage unchanged
+TOP_REPAIR ?= 1
 BUMP_BAD = tests/cases/bumps_channel_vdd_sw
 TOP_SETTINGS = $(SETTINGS) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) BUMP_PAD=$(BUMP_PAD)
 
@@ -56,7 +58,7 @@ $(eval $(call top_stage_corners,5_3_fill,fill,$(T)/5_2_route.odb,CLOCK_TREE_BUIL
 # with parasitics extracted in a session ahead of it
 TOP_REPAIR_INPUTS = $(T)/5_3_fill.odb flow/extract.tcl flow/top_repair.tcl flow/load_corners.tcl flow/legalize.tcl \
   $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB)
-TOP_REPAIR_SETTINGS = CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+TOP_REPAIR_SETTINGS = CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) REPAIR=$(TOP_REPAIR) \
   REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN_PS) FILL_CELLS='$(FILL_CELLS)'
 $(T)/keys/5_4_repair: $(TOP_REPAIR_INPUTS) FORCE
 	$(call key,$(TOP_REPAIR_INPUTS),$(TOP_SETTINGS) $(TOP_REPAIR_SETTINGS))

@@ -19,9 +19,16 @@ proc report_slack {label} {
 }
 report_slack "routed"
 
-# a routed database that meets setup and hold passes through unchanged
+# A routed database that meets setup and hold passes through unchanged,
+# and so does any other with REPAIR=0, since the reroute below costs about
+# as long as the first detailed route of the top
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   puts "no repair needed"
+  write_db $::env(OUT)
+  return
+}
+if {!$::env(REPAIR)} {
+  puts "repair left out (REPAIR=0)"
   write_db $::env(OUT)
   return
 }
