@@ -54,9 +54,10 @@ TAPCELL_TCL = $(PLATFORM_DIR)/openRoad/tapcell.tcl
 TIELO = TIELOx1_ASAP7_75t_$(PRIMARY)/L
 TIEHI = TIEHIx1_ASAP7_75t_$(PRIMARY)/H
 
-export THREADS FLOW_HOME PLATFORM_DIR TECH_LEF LEFS LIBS FAST_LIBS DONT_USE_CELLS MAKE_TRACKS TAPCELL_TCL
-export TIELO TIEHI PLACE_SITE TAP_CELL_NAME TAP_DISTANCE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PLACE_DENSITY
-export TOP_CHANNEL TOP_EDGE TOP_STRIP TOP_MARGIN
+FLOW_EXPORTS = THREADS FLOW_HOME PLATFORM_DIR TECH_LEF LEFS LIBS FAST_LIBS DONT_USE_CELLS MAKE_TRACKS TAPCELL_TCL \
+  TIELO TIEHI PLACE_SITE TAP_CELL_NAME TAP_DISTANCE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PLACE_DENSITY \
+  TOP_CHANNEL TOP_EDGE TOP_STRIP TOP_MARGIN
+export $(FLOW_EXPORTS)
 SETTINGS = VT=$(VT) REPAIR_VT=$(REPAIR_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) PLACE_SITE=$(PLACE_SITE) TAP_CELL_NAME=$(TAP_CELL_NAME) \
   TAP_DISTANCE=$(TAP_DISTANCE) TOP=$(TOP_CHANNEL),$(TOP_EDGE),$(TOP_STRIP),$(TOP_MARGIN) HALO=$(MACRO_ROWS_HALO_X),$(MACRO_ROWS_HALO_Y) PLACE_DENSITY=$(PLACE_DENSITY)
 
@@ -228,12 +229,15 @@ part-image: $(P)/3_place.png
 OWN_CHECKS = check-floorplan-final check-bumps check-clamps check-scan-shift check-four-state-reset \
   check-four-state-power-down check-flat-timing check-slvt check-ir
 .PHONY: signoff signoff-part signoff-top check-floorplan-final
+# sign-off builds its benches with make, which must not see the flow's
+# exported variables (LIBS holds Liberty files, which the linker then reads)
+SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(foreach name,$(filter-out FLOW_HOME,$(FLOW_EXPORTS)),-u $(name)) signoff run
 signoff-part: part-final
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(PART_TOP).toml --out $(BUILD)/signoff/$(PART_TOP) -j $(SIGNOFF_JOBS); \
+	$(SIGNOFF_RUN) signoff/$(PART_TOP).toml --out $(BUILD)/signoff/$(PART_TOP) -j $(SIGNOFF_JOBS); \
 	  echo $$? > $(BUILD)/signoff/$(PART_TOP).status
 signoff-top: top-final signoff-part
-	signoff run signoff/$(TOP_TOP).toml --out $(BUILD)/signoff/$(TOP_TOP) -j $(SIGNOFF_JOBS); \
+	$(SIGNOFF_RUN) signoff/$(TOP_TOP).toml --out $(BUILD)/signoff/$(TOP_TOP) -j $(SIGNOFF_JOBS); \
 	  echo $$? > $(BUILD)/signoff/$(TOP_TOP).status
 signoff: signoff-part signoff-top
 	@failed=""; \

@@ -25,12 +25,12 @@ report_slack "routed"
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   puts "no repair needed"
   write_db $::env(OUT)
-  return
+  exit
 }
 if {!$::env(REPAIR)} {
   puts "repair left out (REPAIR=0)"
   write_db $::env(OUT)
-  return
+  exit
 }
 
 remove_fillers
