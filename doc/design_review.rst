@@ -12,7 +12,7 @@ to R11.
 A second review of the specification gave rows S1 to S6, whose fixes are in
 the specification. Rows F1 to F9 come from cases worked through the
 specification as it stands now, and their fixes are in the specification.
-Rows F10 to F12 come from the physical design runs. Later work that changes
+Rows F10 to F14 come from the physical design runs. Later work that changes
 the architecture is reviewed in the same way.
 
 The bench runs named below are those of tb/wce_tb.sv. The project's own
@@ -309,3 +309,21 @@ power-down simulation.
        blocks during the power-down drain passed all twelve runs.
      - Open. An assertion at wce_dist's block port is wanted.
      - none yet
+   * - F13
+     - high
+     - The top's tree joins move a late register to a nearer leaf, and
+       moved 16 registers behind the lane clock gates of two lanes onto
+       the ungated tree, so that they loaded every cycle (run 018).
+     - Only a register whose clock reaches the root through buffers alone
+       moves (Clock trees and routing).
+     - sign-off equivalence and gatesim, run 019
+   * - F14
+     - medium
+     - The top's tree builder takes the clock gates for macro sinks and
+       balances the register tree against their branches with delay
+       buffers. The ungated registers arrive about 45 ps after the gated
+       ones at SS, and the setup and hold misses of the top run between
+       the two (runs 018, 019).
+     - Open. Balancing the two branches, and repair before detailed
+       routing, are the next steps.
+     - sign-off slack and clocks, flat timing

@@ -748,6 +748,10 @@ the partitions' flops and the top's meet near the same time. An SRAM's
 target is that median less 60 ps, which leaves its inputs their hold time.
 The tree builder, left to balance the partitions itself, overstated their
 delay and put 194 delay buffers ahead of the top's register tree (run 011).
+An ungated register of the top that arrives more than 50 ps after the
+median then moves to the leaf net within 80 um whose estimated arrival
+comes nearest the median. A register behind a clock gate never moves,
+since a leaf of the ungated tree would drop its gating.
 
 Timing repair after the tree uses both corners: setup at SS and hold at FF
 with a margin of 20 ps, for routing and because hold inside a partition
@@ -757,7 +761,11 @@ between leaves need about 10,800 hold buffers, a first hold repair runs
 before the setup repair with a bound of 80%. The top's global route stage
 repairs slew on global route parasitics with every placed cell held, so
 that only the new buffers are legalized and no other net is rerouted.
-After routing and fill, every
+After routing and fill, the top's repair stage (flow/top_repair.tcl)
+repairs setup and then hold with a margin of 10 ps on extracted
+parasitics, legalizes only new and resized cells and reroutes their nets.
+Its reroute costs about as long as the top's first detailed route, and
+``TOP_REPAIR=0`` passes the database through unchanged. Then every
 cell on a failing setup path is swapped to its SLVT twin, which has the
 same layout, round by round until setup passes or hold at either corner
 would fall below 10 ps (flow/eco.tcl).

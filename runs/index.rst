@@ -33,6 +33,13 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
 017    songea_wce   GDS, pins over channels, -76.0 (6) -1.89     -28.5  0         0     122,481 (die)
                     clamps held, slew repair
                     at global route
+018    songea_wce   sign-off of run 017      -76.0 (7) -1.20     -28.5  n/a       0     122,481 (die)
+                    (SIGNOFF FAIL)
+019    wce_part     clean make signoff       +1.8      0          +14.8  0         0     20,280 (die)
+                    (SIGNOFF PASS)
+019    songea_wce   clean make signoff, no   -66.7 (7) -1.63     -15.5  0         0     122,481 (die)
+                    routed repair (SIGNOFF
+                    FAIL on a stale row)
 ====== ============ ======================== ========= ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.
@@ -44,4 +51,6 @@ Hold, overflow and DRC are not measured before the clock tree and routing.
 (5) OpenROAD's extraction, func SDC; sign-off was not run on the trial.
 (6) extracted parasitics and the flow SDC, from the Vt swap stage; no
     sign-off run. Global route read -38.3 ps and +2.0 ps.
+(7) sign-off's figures at SS and FF; TNS over the failing setup
+    endpoints (43 in run 018, 63 in run 019).
 Each run has its record in this folder.

@@ -7,52 +7,54 @@ search, and sends the codewords to the write driver as 32 byte lanes. It is
 built in ASAP7 for an 850 MHz core clock, as an always-on top `songea_wce`
 and four copies of the partition `wce_part` on a switched rail.
 
-![routed top](runs/images/017_songea_wce_route.png)
+![routed top](runs/images/019_songea_wce_route.png)
 
-The picture is the routed top of run 017: signal and clock wires in the
+The picture is the routed top of run 019: signal and clock wires in the
 strip and the channels below and between the four partitions, with the
 supply grid and fill hidden.
 
-**Status: not signed off.** The partition `wce_part` passes sign-off:
-run 015, rebuilt from a clean clone to GDS, ended SIGNOFF PASS (27 checks
-passed, the rest not applicable), and a second rebuild from an empty build
-folder gave the same netlist, DEF, timing views and Vt swaps. The top
-`songea_wce` is routed to GDS on run 015's views with no router marker
-(run 017), but misses timing before sign-off (-76.0 ps setup and -28.5 ps
-hold on extracted parasitics), and its sign-off run has not been made. RTL freeze is declared at commit
-8561dcd: an RTL change after it needs a reason from a report, a review or
-a failing test, written in its commit.
+**Status: not signed off.** Run 019 rebuilt both levels from a clean
+checkout with `make signoff` (commit 8ac62d7, with `TOP_REPAIR=0`). The
+partition `wce_part` ended SIGNOFF PASS (28 checks passed, the rest not
+applicable). The top `songea_wce` passed 26 checks, among them
+equivalence, the RTL check, the bench on the final netlist, crossings,
+IR drop, DRC and LVS, and misses setup by 66.7 ps and hold by 15.5 ps,
+the clock check's port-register skew and clock pin slew, and has no row
+in runs/signoff.csv; its run ended SIGNOFF FAIL on a pending row written
+before the run (ir), which has since gone. RTL freeze is declared at
+commit 8561dcd: an RTL change after it needs a reason from a report, a
+review or a failing test, written in its commit.
 
 ## Targets and results
 
-Run 015 is the partition RTL of commit 9339cf4 through the flow of commit
-76ac8ea, signed off with the bench of commit 3baaf0a. Run 017 is the top
-RTL of commit 8561dcd through the flow of commit 6cd6e31 on run 015's
-views. The bench and mutant figures of the top come from `signoff run
-signoff/songea_wce.toml --only lock,design,bench,coverage,mutants` on
-commit d6e2846.
+Figures come from run 019 (both levels, flow of commit 8ac62d7, partition
+RTL of commit 9339cf4, top RTL of commit 8561dcd) unless another run is
+named. The bench and mutant figures of the top come from its sign-off
+run in run 019.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +1.8 ps (sign-off); top -76.0 ps routed, extracted, flow SDC (no sign-off run) | runs 015, 017 |
-| hold at FF | >= 0 | partition +14.8 ps (sign-off); top -28.5 ps routed, extracted, flow SDC (no sign-off run) | runs 015, 017 |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +1.8 ps; top -66.7 ps (63 endpoints) | run 019 sign-off |
+| hold at FF | >= 0 | partition +14.8 ps; top -15.5 ps (10 endpoints) | run 019 sign-off |
 | throughput, 32 tracks | >= 5,400 Mb/s | 5,442.2 Mb/s | bench, workload run |
 | track interval | <= 320 cycles | 320 cycles | bench, workload run |
-| bench runs | all pass | 12 of 12 on the RTL; gatesim 24 of 24 on the partition's final netlist | run 015 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | run 015, top functions |
-| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 70%; top 96.7% and 85% | run 015, top functions |
-| cells (estimates) | about 25,000 a partition, 12,000 top | partition 52,268 synthesized, 70,457 placed; top 16,134 synthesized | runs 015, 017 |
+| bench runs | all pass | partition 15 of 15, top 16 of 16; gatesim 24 of 24 at both levels on the final netlists | run 019 sign-off |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | run 019 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 70%; top 93.3% and 85% (survivors in tb/pending) | run 019 sign-off |
+| cells (estimates) | about 25,000 a partition, 12,000 top | partition 52,268 synthesized, 70,457 placed; top 16,126 synthesized | runs 015, 019 |
 | die outline | 5:1 | 781.164 x 156.790 um, 4.98:1 | doc/spec.rst |
-| partition utilization | 54% | 52.7% routed | run 015 |
-| channels | <= 12 um | 10.26 um | run 015 |
-| SLVT share | <= 25% | partition 9.6%, top 0.6% (Vt swap stage counts; check-slvt not run) | runs 015, 017 |
-| scan chains | <= 800 flops | partition 10 x 657; top 7 x 733 on clk, 1 x 121 on ring_clk | runs 015, 016 |
-| scan shift | every chain shifts | all 48 chains shift clean on run 015's netlist with the top's globally routed netlist | run 017 |
-| partition IR drop | 0.6% at workload power | 0.32% | run 015 |
-| static IR drop, both levels | 3% at 1.25 x workload power | not run (no routed top) | |
-| DRC, LVS | clean | partition 0 markers, LVS traced clean; top 0 router markers, sign-off not run | runs 015, 017 |
-| four-state simulations | no unknown after reset or past a clamp | pass on the RTL | CI |
-| clamp structure | every partition output clamped | pass on the synthesized and the final top netlist | CI, run 017 |
+| partition utilization | 54% | 52.7% routed | run 019 |
+| channels | <= 12 um | 10.26 um | run 019 |
+| SLVT share | <= 25% | 8.74% of 313,419 cells (partition counted four times) | run 019 |
+| scan chains | <= 800 flops | partition 10 x 657; top 7 x 733 on clk, 1 x 121 on ring_clk | run 019 |
+| scan shift | every chain shifts | all 48 chains shift on the final netlists | run 019 |
+| IR drop at workload power | partition 0.6%, top 1.8% | partition 0.32%; top 1.46% (VDD_SW), 1.36% (VDD_AO), 1.10% (VSS) | run 019 sign-off |
+| static IR drop, both levels | 3% at 1.25 x workload power | VDD_SW 0.567%, VDD_AO 1.145%, VSS 1.482% (top and partition shares within 2.25% and 0.75%) | run 019 |
+| DRC, LVS | clean | both levels pass sign-off's DRC and LVS | run 019 sign-off |
+| clock skew at port registers | 5% of the period (58.8 ps) | top 90 ps at SS (88 of 709 registers over) | run 019 sign-off |
+| clock pin slew at TT | 60 ps | top 104.6 ps (66 pins over) | run 019 sign-off |
+| four-state simulations | no unknown after reset or past a clamp | pass on the RTL | run 019 |
+| clamp structure | every partition output clamped | pass on the final top netlist | run 019 |
 
 ## What is closed and what is open
 
@@ -63,22 +65,21 @@ with generated vector cases (tests/cases/); the full-size RTL of both
 levels; the self-checking testbench (tb/wce_tb.sv) with full line and
 branch coverage; constraints for every mode; the flow of both levels from
 synthesis to GDS and timing views, with a Vt swap stage on the routed
-database; the partition's sign-off (run 015); the project's own checks
-(floorplan and scan targets, bump map, clamp structure, four-state reset
-and power-down simulations, scan shift, flat timing, SLVT share, IR drop),
-each with a run on a bad input.
+database; the partition's sign-off, rebuilt from a clean checkout (run
+019); one whole `make signoff` from a clean checkout (run 019), in which
+every sign-off check and own check gave a verdict; the project's own
+checks, each with a run on a bad input.
 
-Open, with their figures in signoff/pending: the top's timing after
-routing (-76.0 ps setup, -28.5 ps hold) and its sign-off in its three
-modes; flat timing of both levels (func at both corners and pdoff at SS
-read -75.8 ps setup and -28.5 ps hold on run 017; pdoff at FF and shift
-not finished), SLVT share and the IR drop of both levels together;
-scan shift on the top's final netlist; and one `make signoff` from a clean
-checkout. Its first attempt
-(commits 93070fa and 7ccc0b9, on 6 threads) rebuilt the partition from an
-empty build folder, identical to run 015, and was stopped in the top's
-detailed routing, which could not converge on the top grid of that
-commit (run 017).
+Open, with their figures in signoff/pending: the top's setup and hold
+(the worst paths run between registers of the ungated tree and registers
+behind clock gates, whose branches arrive about 45 ps earlier at SS);
+port-register skew and clock pin slew at the top; the top's row in
+runs/signoff.csv; flat timing, which reads the same setup and hold misses
+(-66.5 ps, -15.4 ps); and tests for the mutants that survive at both
+levels (tb/pending). A repair stage on the routed top
+(flow/top_repair.tcl) meets setup and hold in the timer with 165 added or
+resized cells, but its reroute costs a whole detailed route of the top
+and has not yet completed (runs 018 and 019), so run 019 left it out.
 
 ## Use
 
@@ -91,7 +92,7 @@ make check-floorplan check-bumps         # floorplan, scan and bump-map targets
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit 6cd6e31 in about 26
+`bash .ci/run` passed on a clean clone of commit 8ac62d7 in about 30
 minutes on a loaded machine (17 steps: lock, model self-test, vector cases,
 function checks of both levels with the bench's twelve runs, coverage and
 the top's mutants, the partition flow through placement with its checks,
@@ -99,10 +100,11 @@ early sign-off of both levels, the floorplan, bump and clamp checks and
 their bad cases, and the four-state simulations).
 
 `make signoff` runs for hours: the partition's detailed routing alone
-took 50 minutes on 8 threads (run 015), and the top's first passes took
-about an hour on 9 threads (run 017). Its own checks that need the routed top
-(flat timing, IR drop of both levels, scan shift through the top) fail by
-name until the top is routed.
+took 50 minutes on 8 threads (run 015), the top's 112 minutes on 8
+threads, and the top's sign-off run 75 minutes on 5 cores, 71 of them in
+DRC (run 019). `make -j2 signoff` runs the partition's sign-off while the
+top is built. `TOP_REPAIR=0` leaves out the repair stage on the routed
+top.
 
 `build/` holds every result and may be a link to a cache folder. Each stage
 writes a database and runs again only when the content of its inputs, its
