@@ -40,7 +40,7 @@ run in run 019.
 | track interval | <= 320 cycles | 320 cycles | bench, workload run |
 | bench runs | all pass | partition 15 of 15, top 16 of 16; gatesim 24 of 24 at both levels on the final netlists | run 019 sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | run 019 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 70%; top 93.3% and 85% (survivors in tb/pending) | run 019 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 70%; top 93.3% and 85% (survivors in signoff/pending) | run 019 sign-off |
 | cells (estimates) | about 25,000 a partition, 12,000 top | partition 52,268 synthesized, 70,457 placed; top 16,126 synthesized | runs 015, 019 |
 | die outline | 5:1 | 781.164 x 156.790 um, 4.98:1 | doc/spec.rst |
 | partition utilization | 54% | 52.7% routed | run 019 |
@@ -76,7 +76,7 @@ behind clock gates, whose branches arrive about 45 ps earlier at SS);
 port-register skew and clock pin slew at the top; the top's row in
 runs/signoff.csv; flat timing, which reads the same setup and hold misses
 (-66.5 ps, -15.4 ps); and tests for the mutants that survive at both
-levels (tb/pending). A repair stage on the routed top
+levels (signoff/pending). A repair stage on the routed top
 (flow/top_repair.tcl) meets setup and hold in the timer with 165 added or
 resized cells, but its reroute costs a whole detailed route of the top
 and has not yet completed (runs 018 and 019), so run 019 left it out.
