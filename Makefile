@@ -56,10 +56,11 @@ TIEHI = TIEHIx1_ASAP7_75t_$(PRIMARY)/H
 
 FLOW_EXPORTS = THREADS FLOW_HOME PLATFORM_DIR TECH_LEF LEFS LIBS FAST_LIBS DONT_USE_CELLS MAKE_TRACKS TAPCELL_TCL \
   TIELO TIEHI PLACE_SITE TAP_CELL_NAME TAP_DISTANCE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PLACE_DENSITY \
-  TOP_CHANNEL TOP_EDGE TOP_STRIP TOP_MARGIN
+  TOP_CHANNEL TOP_X_GRID TOP_EDGE TOP_STRIP TOP_MARGIN
 export $(FLOW_EXPORTS)
-SETTINGS = VT=$(VT) REPAIR_VT=$(REPAIR_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) PLACE_SITE=$(PLACE_SITE) TAP_CELL_NAME=$(TAP_CELL_NAME) \
-  TAP_DISTANCE=$(TAP_DISTANCE) TOP=$(TOP_CHANNEL),$(TOP_EDGE),$(TOP_STRIP),$(TOP_MARGIN) HALO=$(MACRO_ROWS_HALO_X),$(MACRO_ROWS_HALO_Y) PLACE_DENSITY=$(PLACE_DENSITY)
+SYNTH_SETTINGS = VT=$(VT) REPAIR_VT=$(REPAIR_VT) DONT_USE_CELLS=$(DONT_USE_CELLS)
+SETTINGS = $(SYNTH_SETTINGS) PLACE_SITE=$(PLACE_SITE) TAP_CELL_NAME=$(TAP_CELL_NAME) \
+  TAP_DISTANCE=$(TAP_DISTANCE) TOP=$(TOP_CHANNEL),$(TOP_X_GRID),$(TOP_EDGE),$(TOP_STRIP),$(TOP_MARGIN) HALO=$(MACRO_ROWS_HALO_X),$(MACRO_ROWS_HALO_Y) PLACE_DENSITY=$(PLACE_DENSITY)
 
 .PHONY: all synth part-place part-cts part-route part-final part-final-image part-report part-image top-synth top-place ci-flow early \
   check-floorplan check-floorplan-bad check-cases clean-part FORCE
@@ -88,12 +89,12 @@ define synth
 endef
 
 $(P)/keys/1_synth: $(PART_RTL) flow/synth.tcl $(COMB_LIBS) FORCE
-	$(call key,$(PART_RTL) flow/synth.tcl,$(SETTINGS) $(PART_KEEP_MODULES) $(PART_ABC_DELAY_PS))
+	$(call key,$(PART_RTL) flow/synth.tcl,$(SYNTH_SETTINGS) $(PART_KEEP_MODULES) $(PART_ABC_DELAY_PS))
 $(P)/1_synth.v: $(P)/keys/1_synth
 	$(call synth,$(PART_TOP),$(PART_RTL),$(PART_KEEP_MODULES),,$(PART_ABC_DELAY_PS))
 
 $(T)/keys/synth: $(TOP_RTL) flow/synth.tcl $(COMB_LIBS) FORCE
-	$(call key,$(TOP_RTL) flow/synth.tcl,$(SETTINGS) $(TOP_KEEP_MODULES) $(TOP_BLACKBOXES) $(TOP_ABC_DELAY_PS))
+	$(call key,$(TOP_RTL) flow/synth.tcl,$(SYNTH_SETTINGS) $(TOP_KEEP_MODULES) $(TOP_BLACKBOXES) $(TOP_ABC_DELAY_PS))
 $(T)/synth.v: $(T)/keys/synth
 	$(call synth,$(TOP_TOP),$(TOP_RTL),$(TOP_KEEP_MODULES),$(TOP_BLACKBOXES),$(TOP_ABC_DELAY_PS))
 
@@ -228,7 +229,7 @@ part-image: $(P)/3_place.png
 # the partition's run goes on while the top is built.
 OWN_CHECKS = check-floorplan-final check-bumps check-clamps check-scan-shift check-four-state-reset \
   check-four-state-power-down check-flat-timing check-slvt check-ir
-.PHONY: signoff signoff-part signoff-top check-floorplan-final
+.PHONY: signoff signoff-part signoff-top check-floorplan-final check-floorplan-final-bad
 # sign-off builds its benches with make, which must not see the flow's
 # exported variables (LIBS holds Liberty files, which the linker then reads)
 SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(foreach name,$(filter-out FLOW_HOME,$(FLOW_EXPORTS)),-u $(name)) signoff run
@@ -257,6 +258,23 @@ check-floorplan-final: $(P)/6_final.odb $(T)/2_1_floorplan.odb
 	DB=$< DEF=$(P)/6_final.def FINAL=1 TOP_PART_CHANNEL=$$channel MAX_ROUTING_LAYER=$(PART_MAX_ROUTING_LAYER) \
 	  openroad -no_init -no_splash -exit -log $(P)/reports/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null; \
 	  status=$$?; grep -E '^(pass|note|FAIL) ' $(P)/reports/check_floorplan_final.log; exit $$status
+
+# the final utilization band, on databases with content added and taken away
+check-floorplan-final-bad: $(P)/6_final.odb $(T)/2_1_floorplan.odb
+	@mkdir -p $(P)/bad
+	@channel=$$(python3 -c "import json; o = json.load(open('$(T)/outline.json')); \
+	  print('%.3f' % max(c[2] - c[0] for c in o['channels']))") || exit 1; \
+	for side in low high; do \
+	  IN=$< OUT=$(P)/bad/6_final_$$side.odb SIDE=$$side openroad -no_init -no_splash -exit \
+	    -log $(P)/bad/make_final_$$side.log tests/cases/floorplan_final_bad/make_bad.tcl > /dev/null || exit 1; \
+	  if DB=$(P)/bad/6_final_$$side.odb DEF= FINAL=1 TOP_PART_CHANNEL=$$channel MAX_ROUTING_LAYER=$(PART_MAX_ROUTING_LAYER) \
+	    openroad -no_init -no_splash -exit -log $(P)/bad/check_final_$$side.log scripts/check_floorplan.tcl > /dev/null; then \
+	    echo "check-floorplan-final-bad: the check passed the $$side database"; exit 1; \
+	  fi; \
+	  while read -r expected; do \
+	    grep -F "$$expected" $(P)/bad/check_final_$$side.log || { echo "check-floorplan-final-bad: no '$$expected' ($$side)"; exit 1; }; \
+	  done < tests/cases/floorplan_final_bad/expected.txt; \
+	done
 
 # continuous integration: partition through placement, its checks, the top's netlist
 ci-flow: $(P)/3_place.odb $(T)/synth.v

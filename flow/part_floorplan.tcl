@@ -18,19 +18,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core = (1.35 x synthesized cell area + taps + srams) / 0.54; the factor
-# covers scan, the clock tree, repair and hold buffers, and 54% is the
-# utilization target of the final database
-set growth 1.35
+# core = (growth x synthesized cell area + taps + srams) / 0.54, where 54% is
+# the utilization target of the final database; the growth for scan, the
+# clock tree, repair and hold buffers is the routed partition's of run 019
+# (8,898.9 um2 of cells from 6,731.9 um2 synthesized)
+set growth 1.322
 set utilization 0.54
 set row_height 0.270
 set site_width 0.054
 set margin [expr {4 * $row_height}]
 
 # shape from the 5:1 die: four partitions and three channels beside each
-# other, two edge margins, above the strip, so 4 w + c = 5 (h + s)
-set across [expr {3 * $::env(TOP_CHANNEL) + 2 * $::env(TOP_EDGE)}]
+# other, two edge margins, above the strip, so 4 w + c = 5 (h + s); the top
+# steps partitions by their width and the least channel, rounded up to its
+# x grid, so the channel follows the width
 set above [expr {$::env(TOP_STRIP) + $::env(TOP_MARGIN)}]
+proc top_channel {die_width} {
+  set step [expr {ceil(($die_width + $::env(TOP_CHANNEL)) / $::env(TOP_X_GRID) - 1e-6) * $::env(TOP_X_GRID)}]
+  return [expr {$step - $die_width}]
+}
 proc partition_height {die_area across above} {
   set b [expr {5.0 * $above - $across}]
   return [expr {(-$b + sqrt($b * $b + 80.0 * $die_area)) / 10.0}]
@@ -43,17 +49,25 @@ set core_height [expr {sqrt($core_area / 5.0)}]
 for {set pass 0} {$pass < 3} {incr pass} {
   set core_width [expr {$core_area / $core_height}]
   set die_area [expr {($core_width + 2 * $margin) * ($core_height + 2 * $margin)}]
+  set across [expr {3 * [top_channel [expr {$core_width + 2 * $margin}]] + 2 * $::env(TOP_EDGE)}]
   set core_height [expr {[partition_height $die_area $across $above] - 2 * $margin}]
   set rows [expr {ceil($core_height / $row_height)}]
-  set taps_per_row [expr {ceil($core_width / $::env(TAP_DISTANCE)) + 2}]
+  # taps alternate between rows, so a row holds one each two distances and
+  # its two end caps
+  set taps_per_row [expr {ceil($core_width / $::env(TAP_DISTANCE) / 2.0) + 2}]
   set tap_area [expr {$rows * $taps_per_row * $tap_cell_area}]
   set core_area [expr {($growth * $cell_area + $tap_area + $macro_area) / $utilization}]
 }
 set rows [expr {2 * int(ceil($core_height / $row_height / 2))}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-puts [format "outline: cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+set channel [top_channel [expr {$core_width + 2 * $margin}]]
+set top_width [expr {4 * ($core_width + 2 * $margin) + 3 * $channel + 2 * $::env(TOP_EDGE)}]
+set top_height [expr {$core_height + 2 * $margin + $above}]
+puts [format "outline: cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $tap_area $macro_area $core_width $core_height]
+puts [format "outline: top die %.3f x %.3f um (%.1f um2, %.3f to 1), channel %.3f um" \
+  $top_width $top_height [expr {$top_width * $top_height}] [expr {$top_width / $top_height}] $channel]
 
 # die with a margin of four rows
 set die_width [expr {$core_width + 2 * $margin}]

@@ -36,17 +36,20 @@ set row_height 0.270
 
 # x positions sit on a common multiple of the site, M1, M3 and M5 pitches so
 # that the partitions' M5 pins stay on the top's tracks
-set x_grid 0.432
+set x_grid $::env(TOP_X_GRID)
 set halo $::env(MACRO_ROWS_HALO_Y)
-set channel 10.0
-set edge 5.0
-set top_margin 1.0
+set channel $::env(TOP_CHANNEL)
+set edge $::env(TOP_EDGE)
+set top_margin $::env(TOP_MARGIN)
 
 # outline
 set core_lx [snap $edge $x_grid]
 set core_ly [snap $halo $row_height]
 set part_step [snap [expr {$part_width + $channel}] $x_grid]
 set strip_top [snap [expr {$core_ly + $sram_height + $halo}] $row_height]
+if {abs($strip_top - $::env(TOP_STRIP)) > 1e-6} {
+  error "strip of $strip_top um, the partition was shaped for $::env(TOP_STRIP) um"
+}
 set core_ux [expr {$core_lx + 3 * $part_step + $part_width}]
 set core_uy [expr {$strip_top + $part_height}]
 set die_ux [expr {$core_ux + $core_lx}]

@@ -21,9 +21,11 @@ PLACE_SITE = asap7sc7p5t
 TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 TAP_DISTANCE = 25
 
-# the top's channel, edge margin, strip and top margin in um, as
-# flow/top_floorplan.tcl derives them; the partition takes its shape from them
-TOP_CHANNEL = 10.044
+# the top's outline in um, as flow/top_floorplan.tcl builds it: least
+# channel, x grid of the partition step, edge margin, strip and top margin;
+# the partition takes its shape from them
+TOP_CHANNEL = 10.0
+TOP_X_GRID = 0.432
 TOP_EDGE = 5.184
 TOP_STRIP = 46.17
 TOP_MARGIN = 1.0

@@ -39,10 +39,10 @@ foreach inst [concat $cells $macros] {
 }
 set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
 if {$::env(FINAL) eq "1"} {
-  if {$utilization > 54.0} {
-    report FAIL utilization [format "%.1f%% of the core, target 54%%" $utilization]
+  if {$utilization < 53.5 || $utilization > 54.5} {
+    report FAIL utilization [format "%.2f%% of the core, target 54%% within half a point" $utilization]
   } else {
-    report pass utilization [format "%.1f%% of the core" $utilization]
+    report pass utilization [format "%.2f%% of the core, target 54%% within half a point" $utilization]
   }
 } else {
   report note utilization [format "%.1f%% of the core before the tree and routing, target 54%% on the final database" $utilization]

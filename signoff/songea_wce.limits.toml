@@ -70,3 +70,7 @@ min = 5400
 [[goal]]
 figure = "bench_track_cycles"
 max = 320
+
+[[goal]]
+figure = "die_area_um2"
+max = 121200
