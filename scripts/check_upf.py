@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 from clamp_structure import PART, TOP, cone, pins_of, value  # noqa: E402
 
-# commands read: positional count, options with the number of words each
-# takes, flags; an option outside these fails the check
+# commands read, with their count of names, their options and the words each
+# takes, and their flags; any other option fails the check
 SYNTAX = {
     "upf_version": (1, {}, set()),
     "create_supply_port": (1, {"-direction": 1}, set()),
@@ -508,7 +508,7 @@ def main():
         if graph.driver.get(graph.net(signal), ("",))[0] not in ("", "constant"):
             source = graph.driver[graph.net(signal)]
         else:
-            # a net that ends at a flop's inverted output is known by the flop's name
+            # synthesis folds a register's net into its flop, which keeps the name with _reg
             flop = graph.instances.get(signal.replace("/", ".") + "_reg")
             if flop is not None:
                 for pin, inverse in (("Q", False), ("QN", True)):
