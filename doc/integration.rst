@@ -29,6 +29,68 @@ fakeram_256x64 has a typical view only, so every figure that rests on it is
 an estimate.
 
 
+Hand-off files
+--------------
+
+``make handoff`` collects the files below in build/handoff/ from the final
+databases of both levels and the sign-off run that judged them. It fails
+when a file is missing or when the sign-off report records another
+database than the one handed off. The Liberty views are written one corner
+a session from constraints/wce_part_view.sdc and
+constraints/songea_wce_view.sdc, which set the clocks alone, because
+write_timing_model would otherwise count the SDC's driving cell into every
+arc. The mode constraints are the project's SDC read on the routed database
+with its parasitics and written out again, so each port budget names the
+register whose clock arrives nearest the mean as its reference pin, and the
+file sources nothing. Read back alone on the routed top with the slow SPEF,
+the func constraints give the setup slack of the sign-off run (-66.68 ps,
+run 019). The kit's extraction rules hold one corner, so the three
+SPEF files of a level contain the same parasitics.
+
+===================================== =================================== ============ =======================
+file                                  content                             make target  from
+===================================== =================================== ============ =======================
+``wce_part/wce_part.odb``             routed partition database           part-final   run 019, commit 8ac62d7
+``wce_part/wce_part.gds``             layout, with each SRAM as an empty  part-final   run 019, commit 8ac62d7
+                                      cell, since the kit has no layout
+                                      of fakeram_256x64
+``wce_part/wce_part.lef``             abstract, with every layer that the part-final   run 019, commit 8ac62d7
+                                      partition uses blocked whole
+``wce_part/wce_part_CORNER.lib``      timing model at slow, typical and   part-final   run 019, commit 8ac62d7
+                                      fast
+``wce_part/wce_part.v``               final netlist                       part-final   run 019, commit 8ac62d7
+``wce_part/wce_part_CORNER.spef``     parasitics at slow, typical and     signoff-part run 019, commit 8ac62d7
+                                      fast (sign-off's SS, TT and FF)
+``wce_part/wce_part_MODE.sdc``        constraints of func and shift       handoff      run 019, commit 8ac62d7
+``songea_wce/songea_wce.odb``         routed top database                 top-final    run 019, commit 8ac62d7
+``songea_wce/songea_wce.gds``         layout, with the partition's        top-final    run 019, commit 8ac62d7
+                                      layout merged in
+``songea_wce/songea_wce.lef``         abstract                            top-views    run 019, commit 8ac62d7
+``songea_wce/songea_wce_CORNER.lib``  timing model at slow, typical and   top-views    run 019, commit 8ac62d7
+                                      fast, over the partition's model
+                                      of the same corner
+``songea_wce/songea_wce.v``           final netlist, with ``wce_part`` as top-final    run 019, commit 8ac62d7
+                                      a macro
+``songea_wce/songea_wce_CORNER.spef`` parasitics at slow, typical and     signoff-top  run 019, commit 8ac62d7
+                                      fast
+``songea_wce/songea_wce_MODE.sdc``    constraints of func, pdoff and      handoff      run 019, commit 8ac62d7
+                                      shift
+``songea_wce.upf``                    power intent, rtl/songea_wce.upf,   handoff
+                                      read by check-upf
+``bumps.csv``                         bump map, flow/bumps.csv, held to   top-bumps    run 019, commit 8ac62d7
+                                      the outline by check-bumps
+``ir_drop.txt``                       static IR drop of both levels on    check-ir,    run 019, commit 8ac62d7
+                                      VDD_SW, VDD_AO and VSS, with each   signoff
+                                      level's share and the place of the
+                                      worst drop
+``SHA256SUMS``                        checksums of the files above        handoff
+===================================== =================================== ============ =======================
+
+The partition's files serve all four instances. In the top's SPEF each
+partition is a macro, so flat analysis reads the partition's SPEF once for
+each instance.
+
+
 Power intent
 ------------
 
@@ -49,9 +111,25 @@ discarded and counted in DROP. The register ring and the encoded-bit
 buffers are on VDD_AO and keep their contents, and the lanes keep sending
 complete words while the partitions are off.
 
-The clamps are ordinary kit gates in ``wce_clamp``, written in the RTL, so
-the UPF inserts no isolation cells. Partition inputs need no clamp, since
-they are driven from VDD_AO.
+The power intent is rtl/songea_wce.upf (IEEE 1801, UPF 2.1). It declares
+the supply ports and nets VDD_AO, VDD_SW and VSS, the domains PD_AO (the top
+scope) and PD_SW (``u_part0`` to ``u_part3``), and two legal states: RUN
+with both supplies on, and PARTS_OFF with VDD_SW off. VDD_SW on with VDD_AO
+off is declared illegal, since the clamps would then be unpowered. There is
+no retention strategy, no level shifter (both rails are at 0.7 V) and no
+power switch.
+
+The clamps are ordinary kit gates in ``wce_clamp``, written in the RTL. The
+two isolation strategies (``clamp_low`` and ``clamp_high``) apply to the
+partition outputs in the parent, on ``clamp_open`` low, and name every
+existing gate with ``-instance``, so that no tool inserts a second clamp.
+Partition inputs need no clamp, since they are driven from VDD_AO.
+``make check-upf`` reads the file against the final top netlist and its
+DEF, and fails where an element, supply or isolation signal is missing,
+where a partition output has no strategy, or where an output reaches the
+top other than through its named gate with the clamp value and sense of
+its strategy. Outputs that the top never reads (``cw_seed`` of each
+partition) lose their gates in synthesis and are listed, not failed.
 
 ===== =========== ============================================================
 gate  when closed partition outputs
@@ -171,20 +249,30 @@ give 40% of the clk period (470 ps) outside each partition input and 50%
 the paths whole.
 
 
-Not yet delivered
+State of delivery
 -----------------
 
-==================================== ==========================================
-item                                 state
-==================================== ==========================================
-RTL, testbench, constraints, flow    being written, and the flow does not yet
-                                     reach the clock tree or routing
-UPF                                  not written
-bump map                             generated by scripts/gen_bumps.py, with
-                                     the bump-map check not yet written
-views, routed databases, IR results  none built
-sign-off                             not run
-specification                        rows F1, F2 and F4 to F8 of the design
-                                     review (doc/design_review.rst) wait for
-                                     their fix
-==================================== ==========================================
+================================== ===========================================
+item                               state
+================================== ===========================================
+RTL, testbench, constraints, flow  complete at both levels, built to GDS from
+                                   a clean checkout by ``make signoff`` (run
+                                   019, commit 8ac62d7)
+UPF                                rtl/songea_wce.upf, which ``make
+                                   check-upf`` passes on the final top netlist
+                                   of run 019
+bump map                           flow/bumps.csv, the map of the outline of
+                                   run 019 (781.164 x 156.790 um), held to the
+                                   grid and rail rules by ``make check-bumps``.
+                                   It is written again with the outline at
+                                   54%, whose top run is to come.
+views, routed databases, IR        built by ``make handoff`` from the
+results                            databases of run 019
+sign-off                           ``wce_part`` passes. ``songea_wce`` misses
+                                   setup and hold, the skew of its port
+                                   registers and its clock pin slew, and flat
+                                   timing reads the same setup and hold
+                                   misses, as listed in signoff/pending.
+specification                      rows F12 and F14 of the design review
+                                   (doc/design_review.rst) are open
+================================== ===========================================
