@@ -228,7 +228,7 @@ part-image: $(P)/3_place.png
 # every step runs, and the target fails if any of them failed. With make -j 2
 # the partition's run goes on while the top is built.
 OWN_CHECKS = check-floorplan-final check-bumps check-clamps check-scan-shift check-four-state-reset \
-  check-four-state-power-down check-flat-timing check-slvt check-ir
+  check-four-state-power-down check-flat-timing check-slvt check-ir check-upf
 .PHONY: signoff signoff-part signoff-top check-floorplan-final check-floorplan-final-bad
 # sign-off builds its benches with make, which must not see the flow's
 # exported variables (LIBS holds Liberty files, which the linker then reads)
@@ -329,6 +329,7 @@ FORCE:
 # the project's own checks, after the library lists they read
 include flow/checks.mk
 include flow/signoff_checks.mk
+include flow/handoff.mk
 
 # a variable of the flow, for scripts run by hand
 print-%:
