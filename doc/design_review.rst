@@ -12,7 +12,7 @@ to R11.
 A second review of the specification gave rows S1 to S6, whose fixes are in
 the specification. Rows F1 to F9 come from cases worked through the
 specification as it stands now, and their fixes are in the specification.
-Rows F10 to F14 come from the physical design runs. Later work that changes
+Rows F10 to F16 come from the physical design runs. Later work that changes
 the architecture is reviewed in the same way.
 
 The bench runs named below are those of tb/wce_tb.sv. The project's own
@@ -324,6 +324,24 @@ power-down simulation.
        buffers. The ungated registers arrive about 45 ps after the gated
        ones at SS, and the setup and hold misses of the top run between
        the two (runs 018, 019).
-     - Open. Balancing the two branches, and repair before detailed
-       routing, are the next steps.
-     - sign-off slack and clocks, flat timing
+     - The top's tree is planned (Clock trees and routing): a trunk of
+       equal taps, heads for ungated registers and for gates, gated heads
+       moved up the trunk, and every group padded to one measured target.
+     - sign-off slack and clocks, flat timing, run 020
+   * - F15
+     - medium
+     - The partition core was sized for a growth of 1.35 from synthesized
+       to routed cells. The routed partition grew by 1.322 and read 52.7%
+       against the 54% target, so the die was 1.9% larger than needed.
+     - The core is sized from the routed growth of run 019, and the final
+       utilization is held to 53.5 to 54.5%.
+     - floorplan check on the final database, with a bad case on each
+       side (make check-floorplan-final-bad)
+   * - F16
+     - medium
+     - Placed at the centre of their registers, two clock gates stood on
+       one spot, and the tree builder left one of them unclocked (one gate
+       of 68 registers, found in a trial of the planned tree).
+     - Placement is legalized before the tree, and the tree stage stops
+       on any register or gate left without a clock.
+     - the top's tree stage

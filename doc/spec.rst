@@ -516,23 +516,33 @@ first outline 2,592 sites by 270 rows (139.97 x 72.90 um). The derivation
 takes a partition's outline equal to its core, so any margin between the
 two adds to the die in both directions.
 
-The outline at RTL freeze comes from the routed partition of run 012,
-whose cells take 8,899 um2 and its two SRAMs 1,404 um2. At 54% that
-content needs a core of 19,080 um2. The partition's core is 182.844 x
-107.460 um (19,648 um2, 52.7% used), inside an outline of 185.004 x
-109.620 um with margins of 1.08 um, and the die follows from it.
+The outline at RTL freeze comes from the routed partition of run 019.
+Synthesis gives 6,731.9 um2 of cells, and routing took them to 8,898.9 um2
+(a growth of 1.322) beside 59.3 um2 of taps and two SRAMs of 702.2 um2.
+The partition floorplan (flow/part_floorplan.tcl) sizes the core as
+(1.322 x synthesized cell area + taps + SRAMs) / 0.54, with taps counted
+as the tap placer lays them, one each two tap distances a row and an end
+cap at each end. It takes the channel as the top builds it, the least
+channel of 10 um rounded up to the 0.432 um x grid, and sets the height
+so that the die is a 5:1 rectangle. The first routed outline (185.004 x
+109.620 um partitions, 781.164 x 156.790 um die) read 52.7% and was
+derived again in this way. The final database must read 54% within half
+a point.
 
 ====================== ============================================ ===========
 item                   derivation                                   value
 ====================== ============================================ ===========
-partition outline      core plus 1.08 um margins on every side      185.004 x
-                                                                    109.620 um
-channel                partition pitch less the partition width,    10.260 um
+partition core         content at 54%, rounded to sites and rows    181.494 x
+                                                                    105.840 um
+partition outline      core plus 1.08 um margins on every side      183.654 x
+                                                                    108.000 um
+channel                partition pitch less the partition width,    10.314 um
                        on the 0.432 um placement grid
 top strip height       SRAM height plus halos, on the row grid      46.170 um
-die width              4 partitions, 3 channels, 5.184 um margins   781.164 um
-die height             strip, partition and a 1 um north band       156.790 um
-die outline            781.164 / 156.790                            4.98:1
+die width              4 partitions, 3 channels, 5.184 um margins   775.926 um
+die height             strip, partition and a 1 um north band       155.170 um
+die area               at most 121,200 um2                          120,400 um2
+die outline            775.926 / 155.170                            5.00:1
 ====================== ============================================ ===========
 
 Placement
@@ -732,40 +742,78 @@ partition's VDD_SW pins and the four buffers 17.1 mA from VDD_AO.
 Clock trees and routing
 -----------------------
 
-Each level has its own clock tree. The tree is built with BUFx12f at the
-root and BUFx4f to BUFx12f below it, sinks clustered, and its wires
-estimated on M5. Every clock gate heads a branch of its own. The SRAM clock
-pins are taken off the clock net while the tree is built, so that the tree
-builder does not put the SRAMs on an early macro branch, and each is then
-joined to the ungated leaf net whose flops lie nearest its pin. At the top
-the partitions' clock pins are taken off too. The top's tree is then read
-with placement parasitics, and each partition and SRAM moves to the ungated
-net (the clock port's own among them) whose arrival, plus 0.6 ps/um of
-buffered wire to the pin, comes closest to a target. A partition's target is the median arrival of the
-top's registers less the partition's own insertion delay, the mean of its
-slow view's shortest and longest clock tree paths (about 270 ps), so that
-the partitions' flops and the top's meet near the same time. An SRAM's
-target is that median less 60 ps, which leaves its inputs their hold time.
-The tree builder, left to balance the partitions itself, overstated their
-delay and put 194 delay buffers ahead of the top's register tree (run 011).
-An ungated register of the top that arrives more than 50 ps after the
-median then moves to the leaf net within 80 um whose estimated arrival
-comes nearest the median. A register behind a clock gate never moves,
-since a leaf of the ungated tree would drop its gating.
+Each level has its own clock tree. The partition's tree is built by the
+tree builder with BUFx12f at the root and BUFx4f to BUFx12f below it,
+sinks clustered, and its wires estimated on M5. Every clock gate heads a
+branch of its own. The SRAM clock pins are taken off the clock net while
+the tree is built, so that the tree builder does not put the SRAMs on an
+early macro branch, and each is then joined to the ungated leaf net whose
+flops lie nearest its pin.
+
+The top's tree is planned from the floorplan (flow/top_cts.tcl), since
+the tree builder, left to itself, took the 209 clock gates for macro sinks,
+balanced the register tree against them with delay buffers and clocked
+the ungated registers about 45 ps after the gated ones (review row F14).
+Its parts, from the clock port down, are these.
+
+================ =========================================================
+part             construction
+================ =========================================================
+root             ``clk`` enters at the south edge below the middle channel.
+                 A run of BUFx16f, at most 120 um apart, carries it to the
+                 root at the middle channel's centre, half the strip high.
+trunk            From the root the trunk runs along the strip to the outer
+                 channels (between the buffer SRAM pairs), then to the
+                 centres of the four partition bays and of their halves.
+                 Every one of the eight taps lies the same wire length and
+                 number of BUFx16f from the root.
+heads            Each tap drives two heads: one for the ungated registers
+                 nearest to it in x, one for its clock gates. Each gate is
+                 first placed at the centre of the registers it clocks.
+                 The tree builder builds the tree below each head and each
+                 gate, and nothing above.
+gated heads      A gate adds its own delay and a level of tree, so each
+                 gated head is moved up the trunk by as many stages as its
+                 registers arrive after the latest ungated head.
+latency match    Every group (the ungated registers of one head, the
+                 registers of one gate) is padded with BUFx2 ahead of its
+                 head or gate up to one target, measured at SS with
+                 placement parasitics: the latest group's median arrival
+                 or, where later, a partition's earliest pin arrival plus
+                 its own insertion delay.
+partitions       Each partition's clock pin has a run of its own from the
+                 root to a BUFx4f under the pin, padded to the target less
+                 the partition's insertion delay, the mean of its slow
+                 view's shortest and longest clock tree paths (about
+                 270 ps).
+SRAMs            Each SRAM's clock pin has a BUFx4f at the pin, fed from
+                 the trunk net nearest in x that arrives early enough, and
+                 padded to the target less 60 ps, which leaves its inputs
+                 their 50 ps of hold.
+slew             A leaf whose registers' clock slew exceeds 50 ps at SS
+                 (about the 60 ps allowed at TT) gives the registers more
+                 than 20 um from its driver a BUFx4f of their own.
+ring clock       ``ring_clk`` enters at the west edge and runs to the centre
+                 of its registers, where one head carries the tree that
+                 the tree builder builds.
+================ =========================================================
+
+The top's scan chains are stitched after placement in bands and stitched
+again once the tree stands: every chain keeps its flops and its ends, and
+takes its flops leaf by leaf, so that few scan hops cross between leaves
+of different arrival.
 
 Timing repair after the tree uses both corners: setup at SS and hold at FF
 with a margin of 20 ps, for routing and because hold inside a partition
 reads a few ps worse in flat analysis than in the partition alone. Hold
-buffers may take up to 40% of the cells. At the top, whose scan hops
-between leaves need about 10,800 hold buffers, a first hold repair runs
-before the setup repair with a bound of 80%. The top's global route stage
+buffers may take up to 40% of the cells. The top's global route stage
 repairs slew on global route parasitics with every placed cell held, so
 that only the new buffers are legalized and no other net is rerouted.
-After routing and fill, the top's repair stage (flow/top_repair.tcl)
-repairs setup and then hold with a margin of 10 ps on extracted
-parasitics, legalizes only new and resized cells and reroutes their nets.
-Its reroute costs about as long as the top's first detailed route, and
-``TOP_REPAIR=0`` passes the database through unchanged. Then every
+After routing, and before fill, the top's repair stage
+(flow/top_repair.tcl) repairs setup and then hold with a margin of 10 ps
+on extracted parasitics, legalizes only new and resized cells and
+reroutes their nets. A database that meets setup and hold passes through,
+as does any with ``TOP_REPAIR=0``. Then every
 cell on a failing setup path is swapped to its SLVT twin, which has the
 same layout, round by round until setup passes or hold at either corner
 would fall below 10 ps (flow/eco.tcl).

@@ -11,12 +11,16 @@ TOP_PLACE_DENSITY = 0.60
 BUMP_PITCH = 40
 BUMP_PAD = 16
 TOP_REPAIR_HOLD_MARGIN_PS = 10
+# the tree stage's hold margin: in run 019 the worst hold path read
+# +16.7 ps there and -15.5 ps at sign-off, 32 ps lost to routing and the
+# tree's routed skew
+TOP_TREE_HOLD_MARGIN_PS = 35
 # 0 passes the routed database through the repair stage unchanged
 TOP_REPAIR ?= 1
 BUMP_BAD = tests/cases/bumps_channel_vdd_sw
 TOP_SETTINGS = $(SETTINGS) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) BUMP_PAD=$(BUMP_PAD)
 
-.PHONY: top-floorplan top-pdn top-cts top-route top-final top-final-image top-views top-bumps top-report top-image check-bumps check-bumps-bad
+.PHONY: top-clock-report top-floorplan top-pdn top-cts top-route top-final top-final-image top-views top-bumps top-report top-image check-bumps check-bumps-bad
 
 # stage, script, input, inputs that the result depends on beyond the
 # previous stage, the script and the constraints
@@ -40,8 +44,8 @@ $(eval $(call top_stage,3_4_scan_stitch,top_scan_stitch,$(T)/3_place.odb))
 
 # from the clock tree on, both corners, with the partition's view of each
 define top_stage_corners
-$(T)/keys/$(1): $(3) flow/$(2).tcl flow/load_corners.tcl flow/legalize.tcl flow/top_clock_joins.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) FORCE
-	$$(call key,$(3) flow/$(2).tcl flow/load_corners.tcl flow/legalize.tcl flow/top_clock_joins.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB),$$(TOP_SETTINGS) $(4))
+$(T)/keys/$(1): $(3) flow/$(2).tcl flow/load_corners.tcl flow/legalize.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) FORCE
+	$$(call key,$(3) flow/$(2).tcl flow/load_corners.tcl flow/legalize.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB),$$(TOP_SETTINGS) $(4))
 $(T)/$(1).odb: $(T)/keys/$(1) $(FAST_COMB_LIBS)
 	@mkdir -p $(T)/logs
 	IN=$(3) OUT=$$@ TOP=$(TOP_TOP) SDC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
@@ -49,27 +53,28 @@ $(T)/$(1).odb: $(T)/keys/$(1) $(FAST_COMB_LIBS)
 	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(T)/logs/$(1).log flow/$(2).tcl > /dev/null
 endef
 
-$(eval $(call top_stage_corners,4_cts,cts,$(T)/3_4_scan_stitch.odb,SRAM_MASTER=$(SRAM) PART_MASTER=$(PART_TOP)))
+$(eval $(call top_stage_corners,4_cts,top_cts,$(T)/3_4_scan_stitch.odb,SRAM_MASTER=$(SRAM) PART_MASTER=$(PART_TOP) HOLD_MARGIN_PS=$(TOP_TREE_HOLD_MARGIN_PS)))
 $(eval $(call top_stage_corners,5_1_grt,top_global_route,$(T)/4_cts.odb,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PART_MASTER=$(PART_TOP)))
 $(eval $(call top_stage_corners,5_2_route,detail_route,$(T)/5_1_grt.odb,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER)))
-$(eval $(call top_stage_corners,5_3_fill,fill,$(T)/5_2_route.odb,CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)'))
-
-# setup and hold repair on the routed database, rerouting what it changed,
-# with parasitics extracted in a session ahead of it
-TOP_REPAIR_INPUTS = $(T)/5_3_fill.odb flow/extract.tcl flow/top_repair.tcl flow/load_corners.tcl flow/legalize.tcl \
+# setup and hold repair on the routed database before fill, rerouting only
+# the nets that it changed, with parasitics extracted in a session ahead of
+# it; never beside a sign-off run of the top, since the two together
+# overran the machine's memory
+TOP_REPAIR_INPUTS = $(T)/5_2_route.odb flow/extract.tcl flow/top_repair.tcl flow/load_corners.tcl flow/legalize.tcl \
   $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB)
 TOP_REPAIR_SETTINGS = CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) REPAIR=$(TOP_REPAIR) \
-  REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN_PS) FILL_CELLS='$(FILL_CELLS)'
-$(T)/keys/5_4_repair: $(TOP_REPAIR_INPUTS) FORCE
+  REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN_PS)
+$(T)/keys/5_3_repair: $(TOP_REPAIR_INPUTS) FORCE
 	$(call key,$(TOP_REPAIR_INPUTS),$(TOP_SETTINGS) $(TOP_REPAIR_SETTINGS))
-$(T)/5_4_repair.odb: $(T)/keys/5_4_repair $(FAST_COMB_LIBS)
-	IN=$(T)/5_3_fill.odb OUT=$(T)/5_3_fill.spef \
-	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(T)/logs/5_4_extract.log flow/extract.tcl > /dev/null
-	IN=$(T)/5_3_fill.odb SPEF=$(T)/5_3_fill.spef OUT=$@ TOP=$(TOP_TOP) SDC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
+$(T)/5_3_repair.odb: $(T)/keys/5_3_repair $(FAST_COMB_LIBS)
+	IN=$(T)/5_2_route.odb OUT=$(T)/5_2_route.spef \
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(T)/logs/5_3_extract.log flow/extract.tcl > /dev/null
+	IN=$(T)/5_2_route.odb SPEF=$(T)/5_2_route.spef OUT=$@ TOP=$(TOP_TOP) SDC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
 	LIBS='$(LIBS) $(TOP_PART_LIB)' FAST_LIBS='$(FAST_LIBS) $(TOP_PART_FAST_LIB)' $(TOP_REPAIR_SETTINGS) \
-	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(T)/logs/5_4_repair.log flow/top_repair.tcl > /dev/null
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(T)/logs/5_3_repair.log flow/top_repair.tcl > /dev/null
+$(eval $(call top_stage_corners,5_4_fill,fill,$(T)/5_3_repair.odb,CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)'))
 
-$(eval $(call eco_stage,$(T),$(TOP_TOP),$(TOP_SDC),$(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB),THREADS=$(TOP_THREADS) LIBS='$$(LIBS) $(TOP_PART_LIB)' FAST_LIBS='$$(FAST_LIBS) $(TOP_PART_FAST_LIB)',5_4_repair,5_5_eco))
+$(eval $(call eco_stage,$(T),$(TOP_TOP),$(TOP_SDC),$(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB),THREADS=$(TOP_THREADS) LIBS='$$(LIBS) $(TOP_PART_LIB)' FAST_LIBS='$$(FAST_LIBS) $(TOP_PART_FAST_LIB)',5_4_fill,5_5_eco))
 $(eval $(call top_stage_corners,6_final,final,$(T)/5_5_eco.odb,CLOCK_TREE_BUILT=1))
 $(eval $(call stream,$(T),$(TOP_PART_LEF),$(TOP_TOP),$(P)/6_final.gds))
 
@@ -128,3 +133,16 @@ $(T)/6_final.png: $(T)/6_final.odb flow/route_image.tcl
 	IN=$< OUT=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
 	  -log $(T)/logs/final_image.log flow/route_image.tcl > /dev/null
 top-final-image: $(T)/6_final.png
+
+# clock arrival and slew by group at each corner, on the final database
+# with sign-off's parasitics
+CLOCK_SPEF_slow = SS
+CLOCK_SPEF_typical = TT
+CLOCK_SPEF_fast = FF
+$(T)/reports/clock_groups_%.txt: $(T)/6_final.odb scripts/clock_groups.tcl $(P)/$(PART_TOP)_%.lib
+	@mkdir -p $(dir $@)
+	DB=$< OUT=$@ SDC=constraints/$(TOP_TOP)_func.sdc SPEF=$(BUILD)/signoff/$(TOP_TOP)/parasitics/$(CLOCK_SPEF_$*).spef \
+	LIBS='$(VIEW_LIBS_$*) $(P)/$(PART_TOP)_$*.lib' SRAM_MASTER=$(TOP_SRAM) PART_MASTER=$(PART_TOP) PERIOD_PS=1176 \
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(T)/logs/clock_groups_$*.log scripts/clock_groups.tcl > /dev/null
+	@cat $@
+top-clock-report: $(foreach corner,slow typical fast,$(T)/reports/clock_groups_$(corner).txt)

@@ -33,7 +33,6 @@ if {!$::env(REPAIR)} {
   exit
 }
 
-remove_fillers
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
@@ -97,10 +96,9 @@ foreach {name net} $nets {
   }
 }
 puts "nets to route again: [dict size $nets]"
-global_route -end_incremental -congestion_report_file $reports/5_4_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion_repair.rpt
 
-detailed_route -output_drc $reports/5_4_repair_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
+detailed_route -output_drc $reports/5_3_repair_drc.rpt -verbose 1
 check_placement -verbose
 global_connect
 
