@@ -11,10 +11,13 @@ TOP_PLACE_DENSITY = 0.60
 BUMP_PITCH = 40
 BUMP_PAD = 16
 TOP_REPAIR_HOLD_MARGIN_PS = 10
-# the tree stage's hold margin: in run 019 the worst hold path read
-# +16.7 ps there and -15.5 ps at sign-off, 32 ps lost to routing and the
-# tree's routed skew
-TOP_TREE_HOLD_MARGIN_PS = 35
+# The tree stage's hold margin. In run 019 the worst hold path read
+# +16.7 ps there and -15.5 ps at sign-off, a scan hop between leaves of
+# the old tree. A margin of 35 ps on the planned tree took 10,941 buffers
+# and stopped at the 40% bound (RSZ-0060), since every scan hop within a
+# leaf has about 15 ps; 20 ps took 5,735, and the repair after routing
+# takes the rest
+TOP_TREE_HOLD_MARGIN_PS = 20
 # 0 passes the routed database through the repair stage unchanged
 TOP_REPAIR ?= 1
 BUMP_BAD = tests/cases/bumps_channel_vdd_sw
