@@ -772,6 +772,20 @@ heads            Each tap drives two heads: one for the ungated registers
                  first placed at the centre of the registers it clocks.
                  The tree builder builds the tree below each head and each
                  gate, and nothing above.
+slew             A leaf whose registers' clock slew exceeds 50 ps at SS
+                 (about the 60 ps allowed at TT) gives the registers more
+                 than 20 um from its driver a BUFx4f of their own, before
+                 any latency is measured.
+partitions       Each partition's clock pin has a run of its own from the
+                 root to a BUFx4f under the pin. Its target is the
+                 registers' target less the partition's insertion delay,
+                 the mean of its slow view's shortest and longest clock
+                 tree paths (about 280 ps).
+common delay     The outer partitions' pins arrive late enough that the
+                 registers' target must follow them. The delay that this
+                 asks for goes once above the trunk's first branch, as
+                 BUFx4f at the root, so that every register shares it and
+                 the timer's common path takes it back.
 gated heads      A gate adds its own delay and a level of tree, so each
                  gated head is moved up the trunk by as many stages as its
                  registers arrive after the latest ungated head.
@@ -779,20 +793,13 @@ latency match    Every group (the ungated registers of one head, the
                  registers of one gate) is padded with BUFx2 ahead of its
                  head or gate up to one target, measured at SS with
                  placement parasitics: the latest group's median arrival
-                 or, where later, a partition's earliest pin arrival plus
-                 its own insertion delay.
-partitions       Each partition's clock pin has a run of its own from the
-                 root to a BUFx4f under the pin, padded to the target less
-                 the partition's insertion delay, the mean of its slow
-                 view's shortest and longest clock tree paths (about
-                 270 ps).
+                 or, where later, the latest partition pin arrival plus its
+                 insertion delay. The partitions are padded to the target
+                 less their insertion delay.
 SRAMs            Each SRAM's clock pin has a BUFx4f at the pin, fed from
                  the trunk net nearest in x that arrives early enough, and
                  padded to the target less 60 ps, which leaves its inputs
                  their 50 ps of hold.
-slew             A leaf whose registers' clock slew exceeds 50 ps at SS
-                 (about the 60 ps allowed at TT) gives the registers more
-                 than 20 um from its driver a BUFx4f of their own.
 ring clock       ``ring_clk`` enters at the west edge and runs to the centre
                  of its registers, where one head carries the tree that
                  the tree builder builds.

@@ -8,6 +8,7 @@ set row_height [$site getHeight]
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set driver_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set common_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 
 proc dbu {value} {
   global micron
@@ -261,6 +262,47 @@ if {[llength [unclocked]]} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaves that reach scattered registers (lane valid flops along the south
+# edge, distribution flops at a bay's corner) end in long wires with a
+# slew over 50 ps at SS, about the 60 ps allowed at TT. Their far
+# registers, over 20 um from the leaf's driver, get a buffer of their own
+# at their centre, ahead of the latency match that then counts it.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [pin_center $driver] dx dy
+  set far {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]] && ![string match DFF* [[$inst getMaster] getName]]} continue
+    set worst [expr {max($worst, [get_property [get_pins [$inst getName]/CLK] slew_max_rise])}]
+    lassign [pin_center $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > 20.0} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {$worst <= 50.0 || ![llength $far]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $far {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  set leaf [add_buffer clock_leaf $driver_master [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}] $net]
+  foreach item $far {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  incr split
+}
+estimate_parasitics -placement
+puts "$split leaves split for slew"
+
 # latency match, measured at the slow corner with placement parasitics.
 # Every group (the ungated registers of a head, the registers of each
 # clock gate) is brought to the latest group's median by buffers ahead of
@@ -324,45 +366,6 @@ proc group_medians {match} {
   return $medians
 }
 
-# A gate adds its own delay and a level of tree, so the gated heads come
-# off the trunk earlier: each moves up the path to its tap by as many
-# trunk stages as its registers' median stands after the latest ungated
-# head's
-estimate_parasitics -placement
-set free_medians {}
-foreach entry $match {
-  if {[string match clock_head_* [[[lindex $entry 0] getInst] getName]]} {
-    lappend free_medians [median [lmap pin [lindex $entry 1] {arrival $pin}]]
-  }
-}
-set free_latest [tcl::mathfunc::max {*}$free_medians]
-foreach entry $gated_heads {
-  lassign $entry head_input register_pins
-  set late [expr {[median [lmap pin $register_pins {arrival $pin}]] - $free_latest}]
-  set net [$head_input getNet]
-  set start [arrival [[[$net getFirstOutput] getInst] getName]/Y]
-  set chosen $net
-  while {1} {
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match clock_trunk_* [$driver getName]]} break
-    set upstream [[$driver findITerm A] getNet]
-    set upstream_driver [$upstream getFirstOutput]
-    if {$upstream_driver eq "NULL"} break
-    set gain [expr {$start - [arrival [[$upstream_driver getInst] getName]/Y]}]
-    set net $upstream
-    if {$gain > $late} break
-    set chosen $net
-  }
-  if {$chosen ne [$head_input getNet]} {
-    $head_input disconnect
-    $head_input connect $chosen
-  }
-  puts [format "gated head %s from %s, %.1f ps after the latest ungated head" \
-    [[$head_input getInst] getName] [$chosen getName] $late]
-}
-
-
-
 # the partition's insertion from its view at this corner, and the hold
 # allowance of an sram's inputs, which need about 50 ps of hold
 set view [lsearch -inline -glob $::env(LIBS) "*$::env(PART_MASTER)*"]
@@ -402,12 +405,87 @@ foreach entry $partition_pins {
   set partition_latest [expr {max($partition_latest, [arrival [[[lindex $entry 0] getInst] getName]/clk] + $insertion)}]
 }
 
+# The partitions' runs leave the root ahead of the trunk, and the trunk
+# takes the delay that their insertion asks for above its first branch,
+# once for every register, so that the timer's common path takes it back
+# on paths between registers
+proc free_latest {match} {
+  set medians {}
+  foreach entry $match {
+    if {[string match clock_head_* [[[lindex $entry 0] getInst] getName]]} {
+      lappend medians [median [lmap pin [lindex $entry 1] {arrival $pin}]]
+    }
+  }
+  return [tcl::mathfunc::max {*}$medians]
+}
+set common_buffers 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set count [expr {int(floor(($partition_latest - [free_latest $match]) / 25.0))}]
+  if {$count <= 0} break
+  set branches {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_trunk_* [[$iterm getInst] getName]]} {
+      lappend branches $iterm
+    }
+  }
+  set net $root
+  for {set k 0} {$k < $count} {incr k} {
+    set net [add_buffer clock_common $common_master $root_x $trunk_y $net]
+  }
+  foreach iterm $branches {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set root $net
+  incr common_buffers $count
+  estimate_parasitics -placement
+}
+puts [format "%d buffers of common delay above the trunk, latest ungated head %.1f ps, partitions need %.1f ps" \
+  $common_buffers [free_latest $match] $partition_latest]
+
+# A gate adds its own delay and a level of tree, so the gated heads come
+# off the trunk earlier: each moves up the path to its tap until its
+# registers' median no longer stands after the latest ungated head's, and
+# padding makes up the rest
+set free_latest [free_latest $match]
+foreach entry $gated_heads {
+  lassign $entry head_input register_pins
+  set late [expr {[median [lmap pin $register_pins {arrival $pin}]] - $free_latest}]
+  set net [$head_input getNet]
+  set start [arrival [[[$net getFirstOutput] getInst] getName]/Y]
+  set chosen $net
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clock_trunk_* [$driver getName]]} break
+    set upstream [[$driver findITerm A] getNet]
+    set upstream_driver [$upstream getFirstOutput]
+    if {$upstream_driver eq "NULL"} break
+    set gain [expr {$start - [arrival [[$upstream_driver getInst] getName]/Y]}]
+    set net $upstream
+    set chosen $net
+    if {$gain >= $late} break
+  }
+  if {$chosen ne [$head_input getNet]} {
+    $head_input disconnect
+    $head_input connect $chosen
+  }
+  puts [format "gated head %s from %s, %.1f ps after the latest ungated head" \
+    [[$head_input getInst] getName] [$chosen getName] $late]
+}
+
+
+
+
 # then every group is padded up to the latest, with the step of a delay
 # buffer measured on the first pass
 set step 22.0
 estimate_parasitics -placement
+# The target is the partitions' need or the 95th percentile of the
+# groups' medians, so that a few gates with a deep branch of their own
+# don't pull every other group after them
 set medians [group_medians $match]
-set target [expr {max([tcl::mathfunc::max {*}$medians], $partition_latest)}]
+set sorted [lsort -real $medians]
+set target [expr {max([lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]], $partition_latest)}]
 for {set pass 0} {$pass < 4} {incr pass} {
   set added 0
   foreach entry $match value $medians {
@@ -498,46 +576,6 @@ foreach macro $macros {
 }
 
 
-# Leaves that reach scattered registers (lane valid flops along the south
-# edge, distribution flops at a bay's corner) end in long wires with a
-# slew over 50 ps at SS, about the 60 ps allowed at TT. Their far
-# registers, over 20 um from the leaf's driver, get a buffer of their own
-# at their centre.
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  lassign [pin_center $driver] dx dy
-  set far {}
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-    set inst [$iterm getInst]
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set worst [expr {max($worst, [get_property [get_pins [$inst getName]/CLK] slew_max_rise])}]
-    lassign [pin_center $iterm] x y
-    if {abs($x - $dx) + abs($y - $dy) > 20.0} {
-      lappend far [list $iterm $x $y]
-    }
-  }
-  if {$worst <= 50.0 || ![llength $far]} continue
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach item $far {
-    set sum_x [expr {$sum_x + [lindex $item 1]}]
-    set sum_y [expr {$sum_y + [lindex $item 2]}]
-  }
-  set leaf [add_buffer clock_leaf $driver_master [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}] $net]
-  foreach item $far {
-    set iterm [lindex $item 0]
-    $iterm disconnect
-    $iterm connect $leaf
-  }
-  incr split
-}
-estimate_parasitics -placement
-puts "$split leaves split for slew"
 
 # Scan chains follow the tree: each chain keeps its flops and its ends,
 # and is stitched again leaf by leaf, since a hop between two leaves is a
@@ -699,9 +737,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Setup by path and by cone, then hold at the fast corner. The hold margin
-# is what the worst hold path lost between this stage and sign-off in the
-# last whole run, so that it needs no repair after routing.
+# setup by path and by cone, then hold at the fast corner
 repair_design
 repair_timing -setup -repair_tns 100 -phases {WNS_PATH WNS_CONE LAST_GASP}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
