@@ -329,6 +329,7 @@ FORCE:
 # the project's own checks, after the library lists they read
 include flow/checks.mk
 include flow/signoff_checks.mk
+include flow/ci.mk
 
 # a variable of the flow, for scripts run by hand
 print-%:
