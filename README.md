@@ -92,12 +92,15 @@ make check-floorplan check-bumps         # floorplan, scan and bump-map targets
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit 8ac62d7 in about 30
-minutes on a loaded machine (17 steps: lock, model self-test, vector cases,
-function checks of both levels with the bench's twelve runs, coverage and
-the top's mutants, the partition flow through placement with its checks,
-early sign-off of both levels, the floorplan, bump and clamp checks and
-their bad cases, and the four-state simulations).
+`bash .ci/run` passed on a clean clone of commit 2b783c0 in 23 minutes
+on a loaded machine (21 steps: lock, model self-test, kit views, vector
+cases, function checks of both levels with the bench's runs and coverage,
+the top's mutants, the partition flow through global placement with its
+checks, early sign-off of both levels, the floorplan, bump and clamp checks
+and their bad cases, and the four-state simulations). CI legalises the
+partition's scan-stitched global placement and leaves out the repair stage
+(`make ci-place`). The top's mutants are the longest step (1,390 s), and
+the partition's steps end 30 s before them.
 
 `make signoff` runs for hours: the partition's detailed routing alone
 took 50 minutes on 8 threads (run 015), the top's 112 minutes on 8
