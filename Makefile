@@ -330,6 +330,7 @@ FORCE:
 include flow/checks.mk
 include flow/signoff_checks.mk
 include flow/handoff.mk
+include flow/ci.mk
 
 # a variable of the flow, for scripts run by hand
 print-%:
