@@ -265,8 +265,9 @@ estimate_parasitics -placement
 # Leaves that reach scattered registers (lane valid flops along the south
 # edge, distribution flops at a bay's corner) end in long wires with a
 # slew over 50 ps at SS, about the 60 ps allowed at TT. Their far
-# registers, over 20 um from the leaf's driver, get a buffer of their own
-# at their centre, ahead of the latency match that then counts it.
+# registers, over 20 um from the leaf's driver, get a buffer for each
+# cluster of them within 20 um, ahead of the latency match that then
+# counts it.
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
@@ -286,22 +287,36 @@ foreach net [$block getNets] {
     }
   }
   if {$worst <= 50.0 || ![llength $far]} continue
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach item $far {
-    set sum_x [expr {$sum_x + [lindex $item 1]}]
-    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  while {[llength $far]} {
+    lassign [lindex $far 0] first fx fy
+    set cluster {}
+    set rest {}
+    foreach item $far {
+      if {abs([lindex $item 1] - $fx) + abs([lindex $item 2] - $fy) <= 20.0} {
+        lappend cluster $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $cluster {
+      set sum_x [expr {$sum_x + [lindex $item 1]}]
+      set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    set leaf [add_buffer clock_leaf $driver_master [expr {$sum_x / [llength $cluster]}] \
+      [expr {$sum_y / [llength $cluster]}] $net]
+    foreach item $cluster {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr split
   }
-  set leaf [add_buffer clock_leaf $driver_master [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}] $net]
-  foreach item $far {
-    set iterm [lindex $item 0]
-    $iterm disconnect
-    $iterm connect $leaf
-  }
-  incr split
 }
 estimate_parasitics -placement
-puts "$split leaves split for slew"
+puts "$split buffers added on leaves for slew"
 
 # latency match, measured at the slow corner with placement parasitics.
 # Every group (the ungated registers of a head, the registers of each

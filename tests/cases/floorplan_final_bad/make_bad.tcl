@@ -19,9 +19,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# two percent of the content added or taken away moves utilization by more
-# than a point
-set change [expr {0.02 * $used}]
+# three percent of the content added or taken away moves utilization by
+# more than 1.5 points, past either edge of the band from anywhere in it
+set change [expr {0.03 * $used}]
 set done 0.0
 if {$::env(SIDE) eq "high"} {
   set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
