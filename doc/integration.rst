@@ -146,57 +146,164 @@ when ``test_mode`` is high. The chip must hold ``test_mode`` and
 clamps whatever the state of VDD_SW.
 
 
-Power handshake
----------------
+The partition in the top
+------------------------
 
-``pwr_off_req`` and ``pwr_off_ack`` are level signals, asynchronous to the
-block. The request passes a two-stage synchroniser.
+The top treats each partition as a hard macro. Synthesis of the top leaves
+``wce_part`` as a black box, and every later stage of the top works from
+views of the routed partition, which ``make part-final`` writes from its
+final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - view
+     - made by
+     - use in the top
+   * - abstract, ``wce_part.lef``
+     - write_abstract_lef with every layer that the partition uses blocked
+       whole (flow/part_abstract.tcl)
+     - floorplan and every physical stage, so the top crosses a partition
+       on M7 alone. CI, which stops at placement, uses the placed
+       partition's abstract, which has the same outline and pins.
+   * - Liberty at slow, typical and fast
+     - write_timing_model on the routed database with its extracted
+       parasitics and constraints/wce_part_view.sdc, one corner a session
+       (flow/part_view.tcl)
+     - placement at the slow corner, and the clock tree and every later
+       stage at slow and fast. The slow view's insertion delay (the mean of
+       its shortest and longest clock tree paths) sets the arrival target
+       of each partition's clock pin in the top's tree. The top's own
+       Liberty views are written over the partition's view of the same
+       corner.
+   * - GDS
+     - stream-out of the final database, with each SRAM as an empty cell
+     - merged into the top's GDS for DRC and LVS
+   * - netlist and SPEF
+     - the final netlist, and sign-off's parasitics of each corner
+     - flat timing of both levels (``make check-flat-timing``), which links
+       the partition's netlist into the top's and reads its SPEF for each
+       instance, and the scan shift check. The top's own stages do not read
+       them.
+   * - RTL
+     - rtl/wce_part.v and its units
+     - the model of the macro when sign-off simulates the top's netlist
+       (signoff/songea_wce.toml)
+
+The top's sign-off configuration names the partition's sign-off report
+beside these views. The budgets at the partition's ports are given under
+Port budgets.
+
+
+Power-down and power-up
+-----------------------
+
+The board switches VDD_SW, and the die has no power switch. The power
+controller ``wce_pwr``, on VDD_AO and clk, drains the partitions, closes the
+clamps and holds the partitions in reset before it acknowledges a request,
+and restarts them behind the closed clamps after the rail returns.
+``pwr_off_req`` passes a two-stage synchroniser, and ``pwr_off_ack`` is a
+register output. The cycle of each step is given in the interface
+description (Power interface).
 
 ==== ============================================ ============================================
 step board                                        block
 ==== ============================================ ============================================
-1    raises ``pwr_off_req``                       drops ``in_ready``, starts no new search,
-                                                  finishes the search in flight and any MBIST
-                                                  run, closes the clamps and resets the
-                                                  partitions
-2    waits for ``pwr_off_ack``, then drops VDD_SW raises ``pwr_off_ack``
-3    restores VDD_SW and lowers the request once  holds the partition reset for 16 more
-     the rail is stable                           cycles, opens the clamps and lowers
-                                                  ``pwr_off_ack``
-4    waits for ``pwr_off_ack`` to fall before
+1    raises ``pwr_off_req`` and holds it          lowers ``in_ready`` and starts no search
+                                                  from the third clk cycle, lets the search
+                                                  in flight commit and its codeword be
+                                                  packed, and lets a running MBIST test end
+2                                                 closes the clamps, asserts the partition
+                                                  reset one cycle later and discards the
+                                                  blocks and partial words that it holds
+                                                  (counted in DROP), then raises
+                                                  ``pwr_off_ack`` one cycle after that
+3    waits for ``pwr_off_ack``, then drops VDD_SW keeps running on VDD_AO, where the lanes
+                                                  send the complete words in the buffers,
+                                                  the ring node answers and MBIST starts
+                                                  are refused
+4    restores VDD_SW and lowers the request once  holds the partition reset for 16 more
+     the rail is stable                           cycles behind the closed clamps, releases
+                                                  it, then opens the clamps and lowers
+                                                  ``pwr_off_ack`` one cycle later
+5    waits for ``pwr_off_ack`` to fall before
      the next request
 ==== ============================================ ============================================
 
-The acknowledge follows the request by the two synchroniser stages, the
-rest of the search in flight (at most one slot of 40 cycles), the packing
-of its codeword and a few cycles to close, roughly 50 clk cycles (60 ns) in
-all. An MBIST run in progress adds up to about 2,570 cycles (3.0 us). On
-power-up ``pwr_off_ack`` falls about 20 clk cycles (24 ns) after the
-request falls. A core reset puts the power controller in the off state,
-and a high request is then acknowledged at once, two cycles after the reset
-ends.
+The board must:
+
+- keep clk running during the handshake and whenever ``rst_n`` is asserted,
+  since the power controller, the clamp flop and every reset but the two
+  synchronisers are clocked,
+- drop VDD_SW only while ``pwr_off_ack`` is high,
+- have VDD_SW at its level and stable when it lowers the request, since the
+  partitions leave reset about 22 ns after the request falls,
+- hold the request until ``pwr_off_ack`` rises, and raise it again only
+  after ``pwr_off_ack`` has fallen,
+- keep VDD_AO on while VDD_SW is on,
+- hold ``test_mode`` and ``scan_en`` at 0 outside scan test.
+
+The board may assume:
+
+- While ``pwr_off_ack`` is high the clamps are closed and the partitions are
+  held in reset. The clamps close two clk cycles before the acknowledge
+  rises and open in the cycle in which it falls. A core reset is the one
+  exception, since the acknowledge then rises as soon as ``rst_n`` asserts
+  and the clamps close at the first clk edge after that.
+- ``pwr_off_ack`` rises 5 to 68 clk cycles (6 to 80 ns) after the request,
+  or up to about 2,570 cycles (3.0 us) when an MBIST test is running.
+- ``pwr_off_ack`` falls 19 to 21 clk cycles (22 to 25 ns) after the request
+  falls.
+- After a core reset the acknowledge stays high. It falls about 22 clk
+  cycles (26 ns) after ``rst_n`` rises if the request is then low.
+- The top keeps its configuration, its counters, its MBIST results and the
+  complete words in its buffers while VDD_SW is off.
+
+After every power-up the partitions start from their reset. Every track's
+committed state (running digital sum, current run, parity and scrambler
+state) is zero, and the windows are empty. Blocks that were taken and not
+committed are dropped and counted in DROP, and the bits of a discarded
+partial word are lost, so a data set that a power-down cuts is incomplete on
+its lane and must be written again. A power-down loses nothing when every
+data set that was sent has ended with a block marked last and all its blocks
+have been committed. DROP shows afterwards whether blocks were dropped.
 
 
 Resets
 ------
 
-============== ======== ================= =====================================
-reset          clock    minimum length    clears
-============== ======== ================= =====================================
-``rst_n``      clk      8 clk cycles      the clk domain, and through the power
-                                          controller the partitions
-``ring_rst_n`` ring_clk 4 ring_clk cycles the ring registers
-============== ======== ================= =====================================
+=============== ======== ================= =====================================
+reset           clock    minimum length    clears
+=============== ======== ================= =====================================
+``rst_n``       clk      8 clk cycles      the clk domain, and through the power
+                         (9.4 ns)          controller the partitions
+``ring_rst_n``  ring_clk 4 ring_clk cycles the ring node's registers, whose reset
+                         (80 ns)           values the clk domain then takes
+partition reset clk      16 clk cycles     the windows, track states and search
+                                           engine
+=============== ======== ================= =====================================
 
 Both resets assert asynchronously and are released through a two-stage
 synchroniser in their own domain. Every other flop resets synchronously, so
-each clock must run while its reset is asserted. No port offers or accepts a
-transfer while its domain is in reset. The write driver must reset its lane
-buffers and credit state with ``rst_n``, and the lane credit counts are
-loaded from LANE_CREDIT at the first configuration update after ``rst_n``.
-``in_ready`` stays low after ``rst_n`` until that update has been applied.
-The partitions' own reset comes from the power controller, lasts 16 clk
-cycles and has no port.
+each clock must run while its reset is asserted. The minimum lengths cover
+the synchroniser and a cycle of reset in the domain, with margin. The
+partitions' reset has no port. The power controller drives it during every
+core reset and power-down, and holds it for 16 cycles at every power-up.
+
+The two resets may be asserted alone, together and in any order, and the
+specification gives what each does alone (Clocks and resets). No port offers
+or accepts a transfer while its domain is in reset. ``in_ready`` and
+``out_valid`` fall and ``pwr_off_ack`` rises as soon as ``rst_n`` asserts,
+and ``ring_out_valid`` falls as soon as ``ring_rst_n`` asserts, which cuts a
+packet passing the node.
+
+After ``rst_n`` the formatter port opens only once the partitions are
+powered up and the configuration has come over from the ring, and the lanes
+send only once their credits have been loaded from LANE_CREDIT. The write
+driver must reset its lane buffers and credit state with ``rst_n``. After
+``ring_rst_n`` the node takes a packet from the third ring_clk edge. The
+interface description gives the cycles of each.
 
 
 Clocks and modes
@@ -212,7 +319,8 @@ scan shift both       10 ns          shift mode only
 ========== ========== ============== ===========================================
 
 Timing uses a setup uncertainty of 35 ps, a hold uncertainty of 8 ps and a
-derate of 5% for on-chip variation.
+derate of 5% for on-chip variation. The SRAM has a typical view only, so its
+cells are derated by 10% instead.
 
 ====== ========================================================================
 mode   settings
@@ -230,18 +338,29 @@ A budget is the delay allowed outside the block, from the launching edge to
 an input or from an output to the capturing edge, with 0 as its minimum for
 hold. Inputs are driven by BUFx2_ASAP7_75t_R, and every output drives 4 fF.
 
-============= ================================================ ========= =======
+============= ================================================ ========= ==========
 interface     ports                                            clock     budget
-============= ================================================ ========= =======
+============= ================================================ ========= ==========
 formatter     ``in_valid``, ``in_ready``, ``in_data``,         clk       470 ps
               ``in_track``, ``in_lane_valid``, ``in_last``
 write driver  ``out_data``, ``out_valid``, ``out_credit``      clk       590 ps
 ring          ``ring_in_valid``, ``ring_in_data``,             ring_clk  10 ns
               ``ring_out_valid``, ``ring_out_data``
-power         ``pwr_off_req``, ``pwr_off_ack``                 none      async
-test          ``scan_en``, ``test_mode``, ``scan_in``,         shift     not set
-              ``scan_out``
-============= ================================================ ========= =======
+scan          ``scan_in`` and ``scan_out`` bits 0 to 46        clk       40% of the
+                                                                         period
+scan          ``scan_in[47]``, ``scan_out[47]``                ring_clk  40% of the
+                                                                         period
+test          ``scan_en``, ``test_mode``                       none      constant
+                                                                         in each
+                                                                         mode
+power, resets ``pwr_off_req``, ``pwr_off_ack``, ``rst_n``,     none      see below
+              ``ring_rst_n``
+============= ================================================ ========= ==========
+
+In shift mode both clocks run at 10 ns, so the scan ports have 4 ns. The
+power and reset ports are asynchronous. Inside the block the path from each
+input to its synchroniser, and from the acknowledge register to
+``pwr_off_ack``, is held within one clk period (1.176 ns).
 
 Inside the block, the partition's constraints (constraints/wce_part_common.sdc)
 give 40% of the clk period (470 ps) outside each partition input and 50%
@@ -249,30 +368,165 @@ give 40% of the clk period (470 ps) outside each partition input and 50%
 the paths whole.
 
 
+Scan
+----
+
+The design has full scan. Every flop is a kit scan flop except the four
+flops of the two reset synchronisers, which stay off the chains. Clock gates
+take ``scan_en`` on their test enable, so every gated flop shifts. Each chain
+stays within one clock and one power domain, and ``test_mode`` opens the
+clamps, so each partition chain reaches its ``scan_out`` bit through a
+clamp gate.
+
+============= ====== ============================ ======== ========== ==============
+domain        chains ``scan_in``, ``scan_out``    clock    supply     flops a chain
+============= ====== ============================ ======== ========== ==============
+partition p   10     bits 10p to 10p+9            clk      VDD_SW     657
+top           7      bits 40 to 46                clk      VDD_AO     about 733
+top           1      bit 47                       ring_clk VDD_AO     121
+============= ====== ============================ ======== ========== ==============
+
+The chain lengths are those of run 019, against a limit of 800. The
+partition's chains are stitched after global placement, in vertical bands
+of equal flop count (flow/part_scan_stitch.tcl). The top's are stitched after
+placement in bands of equal count from west to east (flow/top_scan_stitch.tcl)
+and stitched again after the clock tree (flow/top_cts.tcl). There each chain
+keeps its flops and its ends and takes its flops leaf by leaf, so that few
+scan hops cross between leaves of different clock arrival. A synchroniser's
+first stage never ends a chain. Each flop passes its inverted output to the
+next, so a chain inverts its data when it holds an odd number of flops. The
+order of the flops is that of the final netlists of the hand-off, and no scan
+DEF is written.
+
+Scan test runs with VDD_SW on and with ``rst_n`` and ``ring_rst_n`` held
+high. ``test_mode`` is 1 throughout, ``scan_en`` is 1 to shift and 0 to
+capture, and both clocks run at 10 ns (100 MHz) during shift. The clamp flop
+is on a top clk chain and takes the shifted bits, which ``test_mode`` keeps
+from closing the clamps. Shift is the only scan timing mode, and capture
+with ``test_mode`` at 1 is not timed as a mode of its own.
+
+``make check-scan-shift`` traces all 48 chains on the final netlists of
+both levels and shifts a pattern through them in simulation, with the clamp
+flop's chain loaded with alternating bits. It reports each chain's length,
+clock and sense.
+
+
+MBIST
+-----
+
+MBIST runs March C- on all 12 SRAMs at once and is started and read over the
+register ring (interface description, Register ring). A test is run in this
+order:
+
+1. The formatter stops sending beats after every data set has ended with a
+   block marked last, and the write driver takes every byte and returns its
+   credits, so that no block is held, no partial word is open and every
+   encoded-bit buffer is empty.
+2. A write of 0x01 to MBIST_CTRL (0x08) starts the test.
+3. MBIST_STATUS (0x09) is read from twelve ring_clk cycles after the write
+   until DONE reads 1 after RUNNING was seen, or REFUSED reads 1.
+4. PASS reads 1 when every SRAM passed. Otherwise MBIST_FAIL0 (0x0A) and
+   MBIST_FAIL1 (0x0B) have a bit set for each SRAM that failed.
+
+A start is refused, and REFUSED set, while the partitions are off or a
+power-down is requested, before the clk domain has taken its configuration
+after a core reset, and while a block, codeword or buffered word remains. A
+start during a test is ignored. While a test runs (about 3.0 us),
+``in_ready`` is low, no search starts, the lanes are idle and a power-down
+request waits for its end. The test overwrites the windows and buffers,
+which hold no data then, and the partitions' fail outputs are clamped to 1,
+so an unpowered SRAM never reads as passing. The SRAM numbers are those of
+the specification (Test).
+
+
+What was run
+------------
+
+The figures in these notes come from run 019, in which ``make signoff``
+rebuilt both levels from a clean checkout, unless another run is named. The
+timing of the power handshake is read from the RTL and was not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 52
+
+   * - item
+     - run
+     - result
+   * - the bench's runs, among them the workload, MBIST with and without an
+       SRAM fault, power-down and resets
+     - 019
+     - pass on the RTL and on the final netlists of both levels, in
+       sign-off
+   * - coverage and mutants
+     - 019
+     - lines and branches 100% at both levels, surviving mutants listed in
+       signoff/pending
+   * - equivalence, crossings, electrical checks, DRC, LVS
+     - 019
+     - pass at both levels
+   * - setup and hold at SS and FF
+     - 019
+     - ``wce_part`` passes. ``songea_wce`` misses setup by 66.7 ps and hold
+       by 15.5 ps.
+   * - four-state simulations of reset and power-down
+     - 019
+     - pass, on the RTL
+   * - clamp structure
+     - 019
+     - pass on the final top netlist
+   * - UPF read against the final top netlist and its DEF
+     - 019
+     - pass (``make check-upf``, run after the sign-off run)
+   * - scan shift through all 48 chains
+     - 019
+     - pass on the final netlists, 861 shift cycles at 10 ns
+   * - flat timing
+     - 019
+     - fail, with the top's setup and hold misses
+   * - partition at the outline of 54%
+     - 020
+     - 53.21% utilization, against 54% within half a point
+
+Not run: the top at the outline of 54% (775.926 x 155.170 um), so the
+top's databases, views and IR results are still those of run 019
+(781.164 x 156.790 um), and the routed repair stage of the top, which was
+stopped in its first detailed route pass. No test patterns beyond the scan
+shift were run, and the four-state simulations did not run on the netlists.
+
+Since fakeram_256x64 has a typical view only, these figures are estimates:
+the timing of every SRAM path at both corners (derated by 10% from the
+typical view), the timing views that include such paths, and the IR drop,
+which counts 3 mW for each SRAM. In simulation the SRAM is the project's
+model (tb/fakeram_256x64.v), so MBIST has been shown on the final netlists
+against that model only.
+
+
 State of delivery
 -----------------
 
-================================== ===========================================
-item                               state
-================================== ===========================================
-RTL, testbench, constraints, flow  complete at both levels, built to GDS from
-                                   a clean checkout by ``make signoff`` (run
-                                   019, commit 8ac62d7)
-UPF                                rtl/songea_wce.upf, which ``make
-                                   check-upf`` passes on the final top netlist
-                                   of run 019
-bump map                           flow/bumps.csv, the map of the outline of
-                                   run 019 (781.164 x 156.790 um), held to the
-                                   grid and rail rules by ``make check-bumps``.
-                                   It is written again with the outline at
-                                   54%, whose top run is to come.
-views, routed databases, IR        built by ``make handoff`` from the
-results                            databases of run 019
-sign-off                           ``wce_part`` passes. ``songea_wce`` misses
-                                   setup and hold, the skew of its port
-                                   registers and its clock pin slew, and flat
-                                   timing reads the same setup and hold
-                                   misses, as listed in signoff/pending.
-specification                      rows F12 and F14 of the design review
-                                   (doc/design_review.rst) are open
-================================== ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - RTL, testbench, constraints, flow
+     - complete at both levels, built to GDS from a clean checkout by
+       ``make signoff`` (run 019, commit 8ac62d7)
+   * - UPF
+     - rtl/songea_wce.upf, which ``make check-upf`` passes on the final top
+       netlist of run 019
+   * - bump map
+     - flow/bumps.csv, the map of the outline at 54% (775.926 x 155.170 um),
+       held to the grid and rail rules by ``make check-bumps``. The top has
+       not yet been built at this outline.
+   * - views, routed databases, IR results
+     - built by ``make handoff`` from the databases of run 019
+   * - sign-off
+     - ``wce_part`` passes. ``songea_wce`` misses setup and hold, the skew
+       of its port registers and its clock pin slew, and flat timing reads
+       the same setup and hold misses, as listed in signoff/pending.
+   * - specification
+     - rows F12 and F14 of the design review (doc/design_review.rst) are
+       open
