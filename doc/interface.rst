@@ -6,7 +6,8 @@ Songea-WCE interface
 register ring. It has two clocks: clk for the data path and the four
 partitions, and ring_clk for the ring node alone. Every transfer is sampled
 at a rising edge of its clock. Where a section counts edges, edge n is the
-nth rising clk edge after the event that the section names. The function
+nth rising clk edge after the event that the section names. The cycle
+counts are read from the RTL and were not measured in a run. The function
 behind the ports is given in the specification (doc/spec.rst).
 
 
@@ -514,8 +515,8 @@ MBIST runs
      - Refused if the synchronised request is high in the start's cycle.
        Otherwise the test runs to its end and the power-down follows.
    * - start and a beat at the same edge
-     - The beat is taken and its blocks wait in their FIFOs until the test
-       ends.
+     - The beat is taken, and its blocks wait in their FIFOs and port
+       registers until the test ends.
    * - test and the formatter port
      - ``in_ready`` is low for the whole test and may rise at the edge after
        the one that ends it.
@@ -553,8 +554,8 @@ Power and resets
        edge 20, and the power-down then runs, so the acknowledge is low for
        at least four cycles.
    * - power-down requested while ``rst_n`` is asserted
-     - ``pwr_off_ack`` stays high throughout. After the reset the controller
-       reads the request at edge 5 and stays off.
+     - ``pwr_off_ack`` stays high throughout. The controller reads the
+       request at edge 5 after ``rst_n`` rises and stays off.
    * - core reset during a power-down or power-up
      - The controller starts again from the off state with the clamps
        closed and ``pwr_off_ack`` high, and follows the request as after
