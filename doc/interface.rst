@@ -73,10 +73,9 @@ partition p and bits 2:0 the local track t, so the tag is the global track
 a track must arrive in order. A beat may carry any mix of tracks, several
 blocks of one track included, and these are taken in place order.
 
-``in_ready`` is high in a cycle only if all of these held in the cycle
-before:
+``in_ready`` is high in a cycle exactly when the core reset synchroniser is
+released and all of these held in the cycle before:
 
-- the core reset synchroniser was released,
 - the clk domain had taken the configuration from the ring since the core
   reset (PWR_STATUS.CFG_VALID), and its copy of CTRL.ENABLE was 1,
 - the power controller was on, or in its last cycle before the clamps open,
