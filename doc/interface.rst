@@ -78,6 +78,7 @@ released and all of these held in the cycle before:
 
 - the clk domain had taken the configuration from the ring since the core
   reset (PWR_STATUS.CFG_VALID), and its copy of CTRL.ENABLE was 1,
+- the ring node was not in reset,
 - the power controller was on, or in its last cycle before the clamps open,
   and the synchronised ``pwr_off_req`` was low,
 - no MBIST test was running and no MBIST start was being checked,
