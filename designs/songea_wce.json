@@ -55,6 +55,7 @@
   "bench": {
     "top": "wce_tb",
     "files": [
+      "tb/wce_part_watch.sv",
       "tb/wce_tb.sv"
     ],
     "inc": [],

@@ -43,6 +43,7 @@
       "rtl/wce_ring.v",
       "rtl/wce_rst_sync.v",
       "rtl/wce_sync.v",
+      "tb/wce_part_watch.sv",
       "tb/wce_tb.sv"
     ],
     "inc": [],

@@ -1099,6 +1099,34 @@ module wce_tb;
     end
   end
 
+  // no block is offered to a partition from the cycle after the synchronised request, since blk_valid is
+  // decided a cycle ahead, until the clamps open, and none while pwr_off_ack is high
+  logic offer_span;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      offer_span <= 1'b0;
+    end else if (request_sync) begin
+      offer_span <= 1'b1;
+    end else if (power_acked && !pwr_off_ack) begin
+      offer_span <= 1'b0;
+    end
+  end
+
+  // set in the middle of the cycle, since Verilator leaves a package variable that a combinational block
+  // writes at its old value
+  always @(negedge clk) begin
+    wce_watch::offer_stop = checks_on && rst_n === 1'b1
+                            && ((offer_span && !(power_acked && pwr_off_ack === 1'b0)) || pwr_off_ack === 1'b1);
+  end
+
+  // messages of the partition port checkers
+  always @(posedge clk) begin
+    while (wce_watch::faults.size() > 0) begin
+      fail(wce_watch::faults.pop_front());
+    end
+  end
+
   // a test starts within the transfer after the node takes its start, and runs 2,560 operations
   always @(posedge clk) begin
     bist_busy <= bist_start_cycle >= 0 && cycle >= bist_start_cycle + 100 && cycle < bist_start_cycle + MBIST_CYCLES;
@@ -2321,6 +2349,12 @@ module wce_tb;
       begin
         #(period_ns * 3.0);
         checks_on = 1'b1;
+        if (wce_watch::watched == 4) begin
+          $display("partition port checks in all four partitions");
+        end else begin
+          $display("note: partition port checks in %0d partitions, since this build does not keep wce_part whole",
+                   wce_watch::watched);
+        end
       end
       begin
         watchdog_cycles = 400000.0;
