@@ -1120,6 +1120,24 @@ module wce_tb;
                             && ((offer_span && !(power_acked && pwr_off_ack === 1'b0)) || pwr_off_ack === 1'b1);
   end
 
+  // slot position of the partitions, counted from the opening of the clamps: the partition reset ends in
+  // the first cycle of slot 0 and the clamps open in its second
+  int   slot_position;
+  bit   slot_known;
+  logic ack_before;
+
+  always @(posedge clk) begin
+    ack_before <= pwr_off_ack;
+    if (rst_n !== 1'b1 || pwr_off_ack !== 1'b0) begin
+      slot_known <= 1'b0;
+    end else if (ack_before === 1'b1) begin
+      slot_known <= 1'b1;
+      slot_position <= 2;
+    end else begin
+      slot_position <= (slot_position + 1) % (8 * SLOT_CYCLES);
+    end
+  end
+
   // messages of the partition port checkers
   always @(posedge clk) begin
     while (wce_watch::faults.size() > 0) begin
@@ -2102,9 +2120,52 @@ module wce_tb;
     check_counters("ring");
   endtask
 
+  // data sets of one block on the odd tracks, each arriving at another cycle of the slot before its track's,
+  // so that the window probe at the end of that slot meets a block just accepted, held or stored. Each
+  // partition takes another offset, and three rounds of 640 cycles give all 40 of them.
+  task automatic slot_sweep();
+    int offset;
+    int target;
+    int places;
+    int t;
+    beat_mode = BEAT_OFF;
+    wait_cycles(8);
+    if (!slot_known) abort("slot sweep: no slot position, since the clamps have not opened");
+    for (int round = 0; round < 3; round++) begin
+      while (slot_position != 0) @(negedge clk);
+      for (int position = 0; position < 16 * SLOT_CYCLES; position++) begin
+        @(negedge clk);
+        if (beat_loaded) continue;
+        places = 0;
+        for (int b = 0; b < 4; b++) begin
+          beat_valid[b] = 1'b0;
+        end
+        /*verilator unroll_disable*/
+        for (int q = 0; q < 4; q++) begin
+          for (int p = 0; p < 4; p++) begin
+            offset = (16 * round + 4 * p + q) % SLOT_CYCLES;
+            target = 2 * q * SLOT_CYCLES + offset;
+            if (position == target) begin
+              t = 8 * p + 2 * q + 1;
+              beat_data[places] = next_data();
+              beat_last[places] = 1'b1;
+              beat_track[places] = 5'(t);
+              beat_valid[places] = 1'b1;
+              places++;
+            end
+          end
+        end
+        if (places > 0) beat_loaded = 1'b1;
+      end
+    end
+    wait_drained(4000, "slot sweep");
+  endtask
+
   // window writes meeting searches, random mixes of tracks, gaps and data
   task automatic run_window();
     power_on(1'b0);
+    credit_mode = CREDIT_PROMPT;
+    slot_sweep();
     credit_mode = CREDIT_SLOW;
     slow_delay = 30;
     beat_mode = BEAT_RANDOM;
