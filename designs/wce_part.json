@@ -56,7 +56,7 @@
       "+test=workload",
       "+test=mbist",
       "+test=mbist +sram_fault=u_part1.u_win.u_sram_odd",
-      "+test=mbist +sram_fault=u_obuf2",
+      "+test=mbist +sram_fault=u_obuf2,u_obuf0,u_part0.u_win.u_sram_even,u_part2.u_win.u_sram_even,u_part3.u_win.u_sram_odd",
       "+test=pwrdown",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=phases",

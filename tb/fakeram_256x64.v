@@ -1,7 +1,8 @@
 // Model of the kit macro fakeram_256x64 with a replacing write. The kit's own
 // model ORs each write into the old word, which no real SRAM does.
 // +sram_fault=PATH makes the instance whose hierarchical name contains PATH
-// (with escapes and spaces removed) hold bit 13 of address 0x4d at 1.
+// (with escapes and spaces removed) hold bit 13 of address 0x4d at 1. PATH
+// may be a list separated by commas.
 module fakeram_256x64 (
   rd_out,
   addr_in,
@@ -23,7 +24,9 @@ module fakeram_256x64 (
   string     fault_path;
   string     own_path;
   string     raw_path;
+  string     part_path;
   integer    i;
+  integer    j;
 
   initial begin
     fault_on = 1'b0;
@@ -43,9 +46,18 @@ module fakeram_256x64 (
       end
     end
     if ($value$plusargs("sram_fault=%s", fault_path)) begin
-      for (i = 0; i + fault_path.len() <= own_path.len(); i = i + 1) begin
-        if (own_path.substr(i, i + fault_path.len() - 1) == fault_path) begin
-          fault_on = 1'b1;
+      fault_path = {fault_path, ","};
+      part_path = "";
+      for (j = 0; j < fault_path.len(); j = j + 1) begin
+        if (fault_path[j] != ",") begin
+          part_path = {part_path, fault_path.substr(j, j)};
+        end else begin
+          for (i = 0; part_path.len() > 0 && i + part_path.len() <= own_path.len(); i = i + 1) begin
+            if (own_path.substr(i, i + part_path.len() - 1) == part_path) begin
+              fault_on = 1'b1;
+            end
+          end
+          part_path = "";
         end
       end
     end

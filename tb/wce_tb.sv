@@ -1480,6 +1480,29 @@ module wce_tb;
     return found;
   endfunction
 
+  // SRAMs of a fault list separated by commas, as a mask of fail bits
+  function automatic logic [11:0] fault_mask(input string list, output int first);
+    logic [11:0] mask;
+    string path;
+    int sram;
+    mask = 12'd0;
+    first = -1;
+    path = "";
+    list = {list, ","};
+    for (int i = 0; i < list.len(); i++) begin
+      if (list.getc(i) != ",") begin
+        path = {path, list.substr(i, i)};
+      end else if (path.len() > 0) begin
+        sram = fault_sram(path);
+        if (sram < 0) abort($sformatf("no SRAM number for the fault path %s", path));
+        if (first < 0) first = sram;
+        mask[sram] = 1'b1;
+        path = "";
+      end
+    end
+    return mask;
+  endfunction
+
   // with an SRAM to watch, its fail bit is read instead of the status for the first 1,500 cycles, and seen
   // gives the cycles from the start to the read that first showed it
   task automatic mbist_run(output int start_cycle, output int done_cycle, output int seen, input int watched,
@@ -1560,6 +1583,7 @@ module wce_tb;
     int    done_cycle;
     int    waited;
     int    seen;
+    logic [11:0] faulty;
     power_on(1'b0);
     credit_mode = CREDIT_PROMPT;
     beat_mode = BEAT_RANDOM;
@@ -1567,9 +1591,10 @@ module wce_tb;
 
     // March C- reads zeros first, so the bit held at 1 fails the read of element 1 at operation
     // 256 + 2 x 0x4d, and its fail bit shows before the reads of ones reach it at operation 768 + 2 x 0x4d
+    // with several faulty SRAMs the first is watched, and the fail bits must name exactly the list
     if ($value$plusargs("sram_fault=%s", fault)) begin
-      sram = fault_sram(fault);
-      if (sram < 0) abort($sformatf("no SRAM number for the fault path %s", fault));
+      faulty = fault_mask(fault, sram);
+      if (sram < 0) abort($sformatf("no SRAM in the fault list %s", fault));
       mbist_run(start_cycle, done_cycle, seen, sram, "fault");
       $display("fail bit of SRAM %0d first read %0d cycles after the start", sram, seen);
       if (seen < 0 || seen >= 768 + 2 * 'h4d) begin
@@ -1578,8 +1603,8 @@ module wce_tb;
       end
       ring_wait(16);
       ring_expect(MBIST_STATUS, DONE, 8'h0f, "test with a stuck bit");
-      ring_expect(MBIST_FAIL0, (sram < 8) ? 8'(1 << sram) : 8'h00, 8'hff, $sformatf("fail bits with SRAM %0d faulty", sram));
-      ring_expect(MBIST_FAIL1, (sram >= 8) ? 8'(1 << (sram - 8)) : 8'h00, 8'h0f, $sformatf("fail bits with SRAM %0d faulty", sram));
+      ring_expect(MBIST_FAIL0, faulty[7:0], 8'hff, $sformatf("fail bits with SRAMs %03h faulty", faulty));
+      ring_expect(MBIST_FAIL1, {4'd0, faulty[11:8]}, 8'h0f, $sformatf("fail bits with SRAMs %03h faulty", faulty));
       return;
     end
 
