@@ -2,25 +2,32 @@
 TESTS = $(BUILD)/tests
 TEST_JOBS ?= 3
 TEST_RTL = $(sort $(wildcard rtl/*.v))
-TEST_BENCH = tb/wce_part_watch.sv tb/wce_tb.sv
+TEST_BENCH = tb/wce_part_watch.sv tb/wce_part_bind.sv tb/wce_tb.sv
+PART_BENCH = tb/wce_part_watch.sv tb/wce_part_tb.sv
+TEST_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ":") for a in json.load(open("designs/$(TOP_TOP).json"))["bench"]["plusargs"]))')
 TEST_MODELS = $(CELL_MODELS) $(CLOCK_GATE_MODEL) $(SRAM_MODEL)
 TEST_PERIOD = $(shell python3 -c 'import json; print(json.load(open("designs/$(TOP_TOP).json"))["clocks"][0]["period_ns"])')
 # the flow exports LIBS, which the bench's own makefile would link
 TEST_VERILATOR = env -u LIBS verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -j $(TEST_JOBS) --top-module wce_tb
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -j $(TEST_JOBS)
 MUTANT_CASES = $(sort $(dir $(wildcard tests/cases/mutants/*/plusargs)))
 PROOF_CASES = $(sort $(dir $(wildcard tests/cases/mutants/*/proof.tcl)))
 
-.PHONY: check-dist-drain-bad check-mutants prove-mutants prove-mutants-bad
+.PHONY: check-part-ports check-dist-drain-bad check-mutants prove-mutants prove-mutants-bad
 
-# copy of the RTL with one case's patch, and the bench built on it
+# copy of the RTL with one case's patch, and the bench built on it: the top's
+# with a checker bound into every partition, or the partition's own where the
+# case holds a file named partition
 define patched_bench
 	@rm -rf $(2) && mkdir -p $(2)/rtl
 	@cp $(TEST_RTL) $(2)/rtl/
 	@for patch in $(1)/*.patch; do patch -s -d $(2)/rtl -p1 < $$patch || exit 1; done
 	@if diff -q -r rtl $(2)/rtl > /dev/null; then echo "$(1): the patch changes nothing"; exit 1; fi
-	@$(TEST_VERILATOR) --Mdir $(2)/obj -o bench $(TEST_MODELS) $(2)/rtl/*.v $(TEST_BENCH) > $(2)/build.log 2>&1 \
-	  || { tail -n 20 $(2)/build.log; exit 1; }
+	@if [ -e $(1)/partition ]; then \
+	  $(TEST_VERILATOR) --top-module wce_part_tb --Mdir $(2)/obj -o bench $(TEST_MODELS) $(2)/rtl/*.v $(PART_BENCH); \
+	else \
+	  $(TEST_VERILATOR) --top-module wce_tb --Mdir $(2)/obj -o bench $(TEST_MODELS) $(2)/rtl/*.v $(TEST_BENCH); \
+	fi > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
 endef
 
 # the bench run of a case must fail with each line of its expected.txt
@@ -34,6 +41,23 @@ define failing_run
 	done < $(1)/expected.txt
 	@echo "$(1): the bench failed as expected"
 endef
+
+# every run of the top's bench with the partition port checker bound in
+check-part-ports: $(CELL_MODELS)
+	@rm -rf $(TESTS)/part_ports && mkdir -p $(TESTS)/part_ports
+	@$(TEST_VERILATOR) --top-module wce_tb --Mdir $(TESTS)/part_ports/obj -o bench $(TEST_MODELS) $(TEST_RTL) $(TEST_BENCH) \
+	  > $(TESTS)/part_ports/build.log 2>&1 || { tail -n 20 $(TESTS)/part_ports/build.log; exit 1; }
+	@status=0; for run in $(TEST_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr ':' ','); \
+	  $(TESTS)/part_ports/obj/bench +verilator+seed+1 $$(echo $$run | tr ':' ' ') +period_ns=$(TEST_PERIOD) \
+	    > $(TESTS)/part_ports/$$name.log 2>&1; \
+	  if grep -q '^partition port checks in all four partitions' $(TESTS)/part_ports/$$name.log \
+	    && grep -q '^BENCH PASS' $(TESTS)/part_ports/$$name.log && ! grep -q '^BENCH FAIL' $(TESTS)/part_ports/$$name.log; then \
+	    echo "check-part-ports: $$name pass"; \
+	  else \
+	    echo "check-part-ports: $$name FAIL"; grep -m 3 '^ERROR' $(TESTS)/part_ports/$$name.log; status=1; \
+	  fi; \
+	done; exit $$status
 
 # a distribution that offers blocks during the power-down drain
 check-dist-drain-bad: $(CELL_MODELS)

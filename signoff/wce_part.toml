@@ -35,3 +35,9 @@ reason = "flops become scan flops before placement and are stitched into chains 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's clock gates take scan_en as their test enable and it has no clamp of its own, so test_mode stands on its port list only to give every level the same test ports"
+
+# the partition's own ports, which the top's bench cannot see
+[[extra_bench]]
+top = "wce_part_tb"
+files = ["tb/wce_part_watch.sv", "tb/wce_part_tb.sv"]
+plusargs = ["+test=sweep", "+test=random"]

@@ -11,10 +11,9 @@ package wce_watch;
 
 endpackage
 
-// A copy of this checker sits in every wce_part and holds the partition's
-// ports to the interface and to the slot order of the specification. A build
-// whose partition has lost its hierarchy leaves it out, and the bench then
-// says so in its log.
+// Holds a partition's ports to the interface and to the slot order of the
+// specification. The partition bench connects it to its dut, and
+// tb/wce_part_bind.sv puts a copy into every wce_part of the top's bench.
 module wce_part_watch #(
   parameter int SLOT = 40
 ) (
@@ -193,18 +192,3 @@ module wce_part_watch #(
   end
 
 endmodule
-
-bind wce_part wce_part_watch u_watch (
-  .clk       (clk),
-  .rst_n     (rst_n),
-  .blk_valid (blk_valid),
-  .blk_ready (blk_ready),
-  .blk_track (blk_track),
-  .blk_last  (blk_last),
-  .cw_valid  (cw_valid),
-  .cw_track  (cw_track),
-  .cw_last   (cw_last),
-  .trk_room  (trk_room),
-  .part_idle (part_idle),
-  .bist_en   (bist_en)
-);

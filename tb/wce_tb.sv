@@ -2438,7 +2438,7 @@ module wce_tb;
         if (wce_watch::watched == 4) begin
           $display("partition port checks in all four partitions");
         end else begin
-          $display("note: partition port checks in %0d partitions, since this build does not keep wce_part whole",
+          $display("note: partition port checks in %0d partitions; make check-part-ports binds them (tb/wce_part_bind.sv)",
                    wce_watch::watched);
         end
       end
