@@ -308,14 +308,14 @@ power-down simulation.
        is offered at a partition's block port. A distribution that offered
        blocks during the power-down drain passed all twelve runs.
      - The distribution already holds ``blk_valid`` low from the cycle
-       after the synchronised request until the clamps open. A checker bound
-       into every partition (tb/wce_part_watch.sv) now asserts it at the
-       block port that ``u_dist`` drives, and also holds ``cw_valid``,
-       ``blk_ready`` and ``part_idle`` to the slot order.
-     - every bench run in which ``wce_part`` stands as a module of its own,
-       through that checker, and make check-dist-drain-bad,
-       in which the pwrdown run fails on a distribution patched to keep
-       sending during the drain
+       after the synchronised request until the clamps open. A checker
+       (tb/wce_part_watch.sv) bound into every partition of the top's bench
+       now asserts it at the block port that ``u_dist`` drives. Sign-off's
+       bench may not bind into the design, so the bound runs are the
+       project's own.
+     - make check-part-ports (all twelve runs with the checker bound), and
+       make check-dist-drain-bad, in which the pwrdown run fails on a
+       distribution patched to keep sending during the drain
    * - F13
      - high
      - The top's tree joins move a late register to a nearer leaf, and

@@ -836,3 +836,162 @@ SRAM   macro                               fail bit
 2p + b window bank b of partition p        MBIST_FAIL0 bit 2p + b
 8 + p  encoded-bit buffer of partition p   MBIST_FAIL1 bit p
 ====== =================================== ======================
+
+
+
+Verification
+------------
+
+The self-checking testbench (tb/wce_tb.sv) drives the top's ports as the
+formatter, the write driver, the register ring and the board, and compares
+every lane byte with its own model of the coding and the search. Its twelve
+runs are the plusargs of the bench in designs/songea_wce.json, and both
+levels' sign-off configurations run the same list. The partitions are tested
+where they stand in the top, and the partition's sign-off adds a bench of
+its own ports (tb/wce_part_tb.sv).
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+A checker (tb/wce_part_watch.sv) reads only a partition's ports and keeps
+the slot order of this specification for itself: slots from the first cycle
+after the partition reset, the input register, each track's block count and
+last flags, the reads of cycles 0 to 2 with their banks, and the write rule.
+It reports to the bench, which fails the run.
+
+===================================================== ==========================
+rule at the partition's ports                         from
+===================================================== ==========================
+``blk_valid`` low from the cycle after the            Power-down and power-up,
+synchronised request until the clamps open, and in    steps 1 and 2
+every cycle with ``pwr_off_ack`` high
+``cw_valid`` high exactly in the first cycle of a     Slots, Search at C = 16
+slot that follows a search, with that slot's track
+and the last flag of its block i
+``blk_ready`` high only while the input register is   Window
+empty, and high whenever it is empty
+``part_idle`` low in every cycle of a search and in   Commit
+the cycle before one starts
+===================================================== ==========================
+
+The ready flop leaves the partition reset low, so ``blk_ready`` is low in
+the first cycle after the reset although the input register is empty. The
+checker allows that one cycle.
+
+The partition bench connects the checker to its dut. Its run sweep sends
+data sets of one block to the odd tracks, each taken in another of the 40
+cycles of the slot before its track's slot, so that the window probe at the
+end of that slot meets a block just accepted, one held and one stored. Its
+run random sends blocks with gaps to random tracks while ``trk_room`` bits
+fall and rise, fills windows, resets the partition in mid traffic and
+requires every block to be committed once.
+
+Sign-off's bench may not reach inside the design, so the top's bench has no
+checker of its own. tb/wce_part_bind.sv binds one into every ``wce_part``,
+and only the project's own runs below read it. The window run of the top's
+bench starts with the same sweep on all four partitions, timed from the
+opening of the clamps, in three rounds of 640 cycles.
+
+MBIST faults
+~~~~~~~~~~~~
+
+``+sram_fault`` takes a list of SRAM paths separated by commas, and the
+model of fakeram_256x64 holds bit 13 of address 0x4d at 1 in each of them.
+One mbist run has window bank 1 of partition 1 faulty (SRAM 3). The other
+has SRAMs 0, 4, 7, 8 and 10, so that every partition and two of the buffers
+have a faulty SRAM in one of the two runs. Each run requires exactly its
+listed fail bits.
+
+Checks of the checks
+~~~~~~~~~~~~~~~~~~~~
+
+These make targets (flow/tests.mk) build the bench in build/tests, most of
+them on a copy of the RTL changed by a patch of tests/cases.
+
+==================== ===========================================================
+target               result
+==================== ===========================================================
+check-part-ports     all twelve runs of the top's bench pass with the checker
+                     bound into every partition
+check-dist-drain-bad tests/cases/dist_drain_bad keeps the distribution sending
+                     during the power-down drain, and the pwrdown run fails on
+                     the ``blk_valid`` rule
+check-mutants        each survivor of run 019's mutant draws that a run now
+                     catches, applied by hand (tests/cases/mutants/NAME with a
+                     plusargs file), fails that run with the expected message
+prove-mutants        each survivor with a proof.tcl is proved, by Yosys
+                     equivalence of the modules that it touches, to change no
+                     more than its first comment lines say
+prove-mutants-bad    the same proof fails on a change that does reach a port
+                     (tests/cases/proof_bad)
+==================== ===========================================================
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+Run 019's sign-off left 14 mutants that no run caught. Each was traced to
+the port behaviour it serves and answered by a run or a proof where one
+could be found. The partition's numbers are those of its own draw and the
+top's those of the top's draw.
+
+============== =============================== ================== =================================
+survivor       mutated logic                   answer             result
+============== =============================== ================== =================================
+wce_part 1     run across the joint of         proof part_001     no output of ``wce_seg`` changes,
+               analyser 7's byte 3, nibble 1                      since a nibble's trail and lead
+                                                                  are 1 or 2 and their sum never
+                                                                  falls below the longest run
+wce_part 4     bit 4 of scorer 6's path        proof part_004     no output of ``wce_score``
+                                                                  changes, since no select, head or
+                                                                  valid compare reads that bit
+wce_part 23    reset value of one depth-2      none               left, since every search writes
+               state of row 7                                     row r in cycle 4 + r before a
+                                                                  batch reads it
+wce_part 102   pending probe, block being      partition bench,   caught
+               accepted                        run sweep
+wce_part 103   pending probe, stored blocks    partition bench,   caught
+                                               run sweep
+wce_part 104   window probe of the block       partition bench,   caught
+               written in a slot's last cycle  run sweep
+wce_part 105   ``hold_a_load`` in every cycle  none               left, since ``summary_a`` then
+               of a search                                        differs only in cycle 4, whose
+                                                                  batch lies past the last path,
+                                                                  and compare-select restarts in
+                                                                  cycle 7
+wce_part 108   row 3's clock gate not opened   none               left, like 23
+               by the reset
+wce_part 109   analyser 4's stage-1 gate open  none               left, since the extra loads fall
+               in every cycle out of reset                        where no summary is held and the
+               and shut in it                                     loads after each read are
+                                                                  unchanged
+songea_wce 2   ``cw_track`` of partition 0     proof top_002      left: the proof shows that the
+               loaded without a commit                            track differs only without
+                                                                  ``cw_valid``, but the packer also
+                                                                  loads it during its own reset,
+                                                                  when the clamps hold it at 0, and
+                                                                  no proof here covers that
+songea_wce 13  stage 1 of the configuration    none               left, since the first capture
+               request synchroniser not reset                     after a core reset can come a
+                                                                  clk cycle early while the power-up
+                                                                  still holds ``in_ready`` and
+                                                                  ``trk_room`` low
+songea_wce 97  partition 0 never enters its    mbist run with     caught
+               MBIST test                      SRAMs 0, 4, 7, 8
+                                               and 10 faulty
+songea_wce 98  partition 3's bank 0 enabled    none               left, since the extra reads fall
+               in every cycle                                     in cycles whose word is not taken
+songea_wce 102 ``entry_load`` of partition 1   none               left, since the entry state then
+               inverted                                           differs only in cycle 1 of a
+                                                                  slot, which neither the depth-1
+                                                                  states (cycle 3) nor the seed
+                                                                  (cycle 39) read
+============== =============================== ================== =================================
+
+The reasons for the survivors left are read from the RTL and are not
+proved. The draws' own proofs did not decide part_001 and part_004 within
+their time, so those two stay survivors in the counts.
+
+A proof takes the clock gate as an AND of clock and enables, the same in
+both designs. That is sound for the proofs kept here, whose mutated logic
+lies in ungated registers or in combinational logic, because equal inputs
+of a gated register keep it equal under any enable.
