@@ -307,8 +307,15 @@ power-down simulation.
      - The bench sees only the top's ports, so it cannot tell when a block
        is offered at a partition's block port. A distribution that offered
        blocks during the power-down drain passed all twelve runs.
-     - Open. An assertion at wce_dist's block port is wanted.
-     - none yet
+     - The distribution already holds ``blk_valid`` low from the cycle
+       after the synchronised request until the clamps open. A checker
+       (tb/wce_part_watch.sv) bound into every partition of the top's bench
+       now asserts it at the block port that ``u_dist`` drives. Sign-off's
+       bench may not bind into the design, so the bound runs are the
+       project's own.
+     - make check-part-ports (all twelve runs with the checker bound), and
+       make check-dist-drain-bad, in which the pwrdown run fails on a
+       distribution patched to keep sending during the drain
    * - F13
      - high
      - The top's tree joins move a late register to a nearer leaf, and

@@ -1099,6 +1099,52 @@ module wce_tb;
     end
   end
 
+  // no block is offered to a partition from the cycle after the synchronised request, since blk_valid is
+  // decided a cycle ahead, until the clamps open, and none while pwr_off_ack is high
+  logic offer_span;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      offer_span <= 1'b0;
+    end else if (request_sync) begin
+      offer_span <= 1'b1;
+    end else if (power_acked && !pwr_off_ack) begin
+      offer_span <= 1'b0;
+    end
+  end
+
+  // set in the middle of the cycle, since Verilator leaves a package variable that a combinational block
+  // writes at its old value
+  always @(negedge clk) begin
+    wce_watch::offer_stop = checks_on && rst_n === 1'b1
+                            && ((offer_span && !(power_acked && pwr_off_ack === 1'b0)) || pwr_off_ack === 1'b1);
+  end
+
+  // slot position of the partitions, counted from the opening of the clamps: the partition reset ends in
+  // the first cycle of slot 0 and the clamps open in its second
+  int   slot_position;
+  bit   slot_known;
+  logic ack_before;
+
+  always @(posedge clk) begin
+    ack_before <= pwr_off_ack;
+    if (rst_n !== 1'b1 || pwr_off_ack !== 1'b0) begin
+      slot_known <= 1'b0;
+    end else if (ack_before === 1'b1) begin
+      slot_known <= 1'b1;
+      slot_position <= 2;
+    end else begin
+      slot_position <= (slot_position + 1) % (8 * SLOT_CYCLES);
+    end
+  end
+
+  // messages of the partition port checkers
+  always @(posedge clk) begin
+    while (wce_watch::faults.size() > 0) begin
+      fail(wce_watch::faults.pop_front());
+    end
+  end
+
   // a test starts within the transfer after the node takes its start, and runs 2,560 operations
   always @(posedge clk) begin
     bist_busy <= bist_start_cycle >= 0 && cycle >= bist_start_cycle + 100 && cycle < bist_start_cycle + MBIST_CYCLES;
@@ -1434,6 +1480,29 @@ module wce_tb;
     return found;
   endfunction
 
+  // SRAMs of a fault list separated by commas, as a mask of fail bits
+  function automatic logic [11:0] fault_mask(input string list, output int first);
+    logic [11:0] mask;
+    string path;
+    int sram;
+    mask = 12'd0;
+    first = -1;
+    path = "";
+    list = {list, ","};
+    for (int i = 0; i < list.len(); i++) begin
+      if (list.getc(i) != ",") begin
+        path = {path, list.substr(i, i)};
+      end else if (path.len() > 0) begin
+        sram = fault_sram(path);
+        if (sram < 0) abort($sformatf("no SRAM number for the fault path %s", path));
+        if (first < 0) first = sram;
+        mask[sram] = 1'b1;
+        path = "";
+      end
+    end
+    return mask;
+  endfunction
+
   // with an SRAM to watch, its fail bit is read instead of the status for the first 1,500 cycles, and seen
   // gives the cycles from the start to the read that first showed it
   task automatic mbist_run(output int start_cycle, output int done_cycle, output int seen, input int watched,
@@ -1514,6 +1583,7 @@ module wce_tb;
     int    done_cycle;
     int    waited;
     int    seen;
+    logic [11:0] faulty;
     power_on(1'b0);
     credit_mode = CREDIT_PROMPT;
     beat_mode = BEAT_RANDOM;
@@ -1521,9 +1591,10 @@ module wce_tb;
 
     // March C- reads zeros first, so the bit held at 1 fails the read of element 1 at operation
     // 256 + 2 x 0x4d, and its fail bit shows before the reads of ones reach it at operation 768 + 2 x 0x4d
+    // with several faulty SRAMs the first is watched, and the fail bits must name exactly the list
     if ($value$plusargs("sram_fault=%s", fault)) begin
-      sram = fault_sram(fault);
-      if (sram < 0) abort($sformatf("no SRAM number for the fault path %s", fault));
+      faulty = fault_mask(fault, sram);
+      if (sram < 0) abort($sformatf("no SRAM in the fault list %s", fault));
       mbist_run(start_cycle, done_cycle, seen, sram, "fault");
       $display("fail bit of SRAM %0d first read %0d cycles after the start", sram, seen);
       if (seen < 0 || seen >= 768 + 2 * 'h4d) begin
@@ -1532,8 +1603,8 @@ module wce_tb;
       end
       ring_wait(16);
       ring_expect(MBIST_STATUS, DONE, 8'h0f, "test with a stuck bit");
-      ring_expect(MBIST_FAIL0, (sram < 8) ? 8'(1 << sram) : 8'h00, 8'hff, $sformatf("fail bits with SRAM %0d faulty", sram));
-      ring_expect(MBIST_FAIL1, (sram >= 8) ? 8'(1 << (sram - 8)) : 8'h00, 8'h0f, $sformatf("fail bits with SRAM %0d faulty", sram));
+      ring_expect(MBIST_FAIL0, faulty[7:0], 8'hff, $sformatf("fail bits with SRAMs %03h faulty", faulty));
+      ring_expect(MBIST_FAIL1, {4'd0, faulty[11:8]}, 8'h0f, $sformatf("fail bits with SRAMs %03h faulty", faulty));
       return;
     end
 
@@ -2074,9 +2145,52 @@ module wce_tb;
     check_counters("ring");
   endtask
 
+  // data sets of one block on the odd tracks, each arriving at another cycle of the slot before its track's,
+  // so that the window probe at the end of that slot meets a block just accepted, held or stored. Each
+  // partition takes another offset, and three rounds of 640 cycles give all 40 of them.
+  task automatic slot_sweep();
+    int offset;
+    int target;
+    int places;
+    int t;
+    beat_mode = BEAT_OFF;
+    wait_cycles(8);
+    if (!slot_known) abort("slot sweep: no slot position, since the clamps have not opened");
+    for (int round = 0; round < 3; round++) begin
+      while (slot_position != 0) @(negedge clk);
+      for (int position = 0; position < 16 * SLOT_CYCLES; position++) begin
+        @(negedge clk);
+        if (beat_loaded) continue;
+        places = 0;
+        for (int b = 0; b < 4; b++) begin
+          beat_valid[b] = 1'b0;
+        end
+        /*verilator unroll_disable*/
+        for (int q = 0; q < 4; q++) begin
+          for (int p = 0; p < 4; p++) begin
+            offset = (16 * round + 4 * p + q) % SLOT_CYCLES;
+            target = 2 * q * SLOT_CYCLES + offset;
+            if (position == target) begin
+              t = 8 * p + 2 * q + 1;
+              beat_data[places] = next_data();
+              beat_last[places] = 1'b1;
+              beat_track[places] = 5'(t);
+              beat_valid[places] = 1'b1;
+              places++;
+            end
+          end
+        end
+        if (places > 0) beat_loaded = 1'b1;
+      end
+    end
+    wait_drained(4000, "slot sweep");
+  endtask
+
   // window writes meeting searches, random mixes of tracks, gaps and data
   task automatic run_window();
     power_on(1'b0);
+    credit_mode = CREDIT_PROMPT;
+    slot_sweep();
     credit_mode = CREDIT_SLOW;
     slow_delay = 30;
     beat_mode = BEAT_RANDOM;
@@ -2321,6 +2435,12 @@ module wce_tb;
       begin
         #(period_ns * 3.0);
         checks_on = 1'b1;
+        if (wce_watch::watched == 4) begin
+          $display("partition port checks in all four partitions");
+        end else begin
+          $display("note: partition port checks in %0d partitions; make check-part-ports binds them (tb/wce_part_bind.sv)",
+                   wce_watch::watched);
+        end
       end
       begin
         watchdog_cycles = 400000.0;
