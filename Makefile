@@ -331,6 +331,7 @@ include flow/checks.mk
 include flow/signoff_checks.mk
 include flow/handoff.mk
 include flow/ci.mk
+include flow/tests.mk
 
 # a variable of the flow, for scripts run by hand
 print-%:

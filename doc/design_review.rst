@@ -12,7 +12,7 @@ to R11.
 A second review of the specification gave rows S1 to S6, whose fixes are in
 the specification. Rows F1 to F9 come from cases worked through the
 specification as it stands now, and their fixes are in the specification.
-Rows F10 to F16 come from the physical design runs. Later work that changes
+Rows F10 to F16 come from the physical design runs, and F17 to F19 from reading the interface against the RTL. Later work that changes
 the architecture is reviewed in the same way.
 
 The bench runs named below are those of tb/wce_tb.sv. The project's own
@@ -352,3 +352,32 @@ power-down simulation.
      - Placement is legalized before the tree, and the tree stage stops
        on any register or gate left without a clock.
      - the top's tree stage
+   * - F17
+     - medium
+     - The specification holds ``in_ready`` and ``trk_room`` low while the
+       ring node is in reset. The RTL has no such term
+       (rtl/songea_wce.v), so beats are taken during a ring reset and
+       ENABLE falls back to 1 in the clk domain.
+     - Open. An RTL change, with a bench run that resets the ring node
+       alone in mid-traffic.
+     - none yet
+   * - F18
+     - low
+     - A MBIST start that arrives with the first configuration update
+       after a core reset is dropped without setting REFUSED, since the
+       start pulses only with a valid configuration (rtl/wce_cfg.v), and
+       the refusal term for an invalid configuration can never act.
+     - Open. The RTL or the specification is to be changed, with a bench
+       run of a start in the first update.
+     - none yet
+   * - F19
+     - low
+     - ``part_idle`` also falls in the last and first cycle of a slot
+       whenever the next track holds a block, with no search started
+       (rtl/wce_slot.v). Safe for the power-down order, but not the
+       specification's definition. ``blk_ready`` is low in the first cycle
+       after the partition reset with the input register empty.
+     - Open. The interface describes the RTL; the specification is to be
+       brought to it or the RTL changed.
+     - the partition port checker (tb/wce_part_watch.sv) allows the one
+       cycle
