@@ -1,9 +1,9 @@
 name,figure,value
 wce_part,bench_throughput_mbps,5442.2
 wce_part,bench_track_cycles,320
-wce_part,cell_area_um2,8898.9
-wce_part,core_area_um2,19648.4
-wce_part,die_area_um2,20280.1
+wce_part,cell_area_um2,8758.69
+wce_part,core_area_um2,19209.3
+wce_part,die_area_um2,19834.6
 wce_part,excepted_endpoints,0
 wce_part,exceptions,2
 wce_part,hold_slack_ns,0.014787
