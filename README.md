@@ -13,17 +13,17 @@ The picture is the routed top of run 019: signal and clock wires in the
 strip and the channels below and between the four partitions, with the
 supply grid and fill hidden.
 
-**Status: not signed off.** Run 019 rebuilt both levels from a clean
-checkout with `make signoff` (commit 8ac62d7, with `TOP_REPAIR=0`). The
-partition `wce_part` ended SIGNOFF PASS (28 checks passed, the rest not
-applicable). The top `songea_wce` passed 26 checks, among them
-equivalence, the RTL check, the bench on the final netlist, crossings,
-IR drop, DRC and LVS, and misses setup by 66.7 ps and hold by 15.5 ps,
-the clock check's port-register skew and clock pin slew, and has no row
-in runs/signoff.csv; its run ended SIGNOFF FAIL on a pending row written
-before the run (ir), which has since gone. RTL freeze is declared at
-commit 8561dcd: an RTL change after it needs a reason from a report, a
-review or a failing test, written in its commit.
+**Status: not signed off.** Run 020 built both levels at the outline
+derived for 54% utilization (die 775.926 x 155.170 um, 120,400 um2) and
+the top with its planned clock tree (doc/spec.rst, Clock trees and
+routing). The partition's sign-off passed 25 checks and misses setup by
+0.755 ps on three reset paths, clock pin slew on one pin (88.8 ps at TT)
+and, at 53.21%, the utilization band. The top's figures below come from
+run 020 where it is named; its sign-off run is listed under open items.
+Run 019 (commit 8ac62d7) was the last whole `make signoff` from a clean
+checkout. RTL freeze is declared at commit 8561dcd: an RTL change after it
+needs a reason from a report, a review or a failing test, written in its
+commit.
 
 ## Targets and results
 
@@ -42,9 +42,9 @@ run in run 019.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | run 019 sign-off |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 70%; top 93.3% and 85% (survivors in signoff/pending) | run 019 sign-off |
 | cells (estimates) | about 25,000 a partition, 12,000 top | partition 52,268 synthesized, 70,457 placed; top 16,126 synthesized | runs 015, 019 |
-| die outline | 5:1 | 781.164 x 156.790 um, 4.98:1 | doc/spec.rst |
-| partition utilization | 54% | 52.7% routed | run 019 |
-| channels | <= 12 um | 10.26 um | run 019 |
+| die outline | 5:1, at most 121,200 um2 | 775.926 x 155.170 um, 5.00:1, 120,400 um2 | run 020 |
+| partition utilization | 54% within half a point | 53.21% routed | run 020 |
+| channels | <= 12 um | 10.314 um | run 020 |
 | SLVT share | <= 25% | 8.74% of 313,419 cells (partition counted four times) | run 019 |
 | scan chains | <= 800 flops | partition 10 x 657; top 7 x 733 on clk, 1 x 121 on ring_clk | run 019 |
 | scan shift | every chain shifts | all 48 chains shift on the final netlists | run 019 |
