@@ -118,3 +118,46 @@ insertion delay by about 140 ps at SS, which the partitions' own insertion
 (about 280 ps) asks for, since their pins lie up to 313 um from the root.
 A review of the planned tree found that padding each group by that offset
 put it outside the common path, and the offset now sits above the trunk.
+
+The repair stage, now ahead of fill, read the routed database with its
+own extraction::
+
+   routed: setup wns -22.8 ps tns -189.5 ps (17 endpoints), hold wns -13.5 ps (48 endpoints)
+   after setup repair: setup wns 1.4 ps tns 0.0 ps (0 endpoints), hold wns -13.5 ps (48 endpoints)
+   after hold repair: setup wns 1.4 ps tns 0.0 ps (0 endpoints), hold wns 10.0 ps (0 endpoints)
+   cells added or resized: 168
+   nets to route again: 335
+
+Its detailed route again worked through the whole top: track assignment
+took every net (123,392 vertical wires), and the first pass stood at
+80% with 836 markers after 15 minutes, at 16.6 GB. It was stopped after
+40 minutes so that the run could reach sign-off in the session, and the
+top was finished with ``TOP_REPAIR=0``. The Vt swap stage undid its round
+(123 swaps), since hold would have fallen under its 10 ps floor.
+
+Sign-off of the top, timing and layout checks only (``--only
+timing,placement,macros,routing,goals``), with the pending rows of run
+019::
+
+   PASS  clocks       24 of 25 items passed
+           fail pending/*: nothing fails under the pending row songea_wce:clocks: remove the row
+   OPEN  slack        61 of 63 items passed
+           fail setup/func/SS: -0.022773 ns (at least 0), u_dist.part[1].order_read[0]_reg/QN to blk_data[93]_reg/D; 17 of 11457 endpoints miss
+   figures: die_area_um2=1.204e+05 setup_slack_ns=-0.022773 hold_slack_ns=0.002622
+
+The clock check passes at every corner: the port registers lie within
+54.1 ps of their mean (limit 58.8 ps), clock pin slew is at most 30.2 ps
+at TT, and the insertion delay is 567 ps. Hold passes in every mode at
+both corners, without the routed repair. The die of 120,400 um2 meets
+the goal. Setup misses by 22.8 ps on 17 paths from the distribution's
+order registers to the partition's block data registers, which the
+repair stage meets in the timer. Placement, macros, routing, electrical,
+corners, parasitics, sdc, constrained and exceptions pass. DRC, LVS,
+gatesim, equivalence, power and IR were not run on this top.
+
+Flat timing (``make check-flat-timing``) agrees: func and pdoff setup
+-25.1 ps at SS, hold +7.3 ps at FF and every shift session passing.
+
+Open after this run: the top's setup by the repair stage, whose reroute
+must become incremental; the partition's utilization band, reset paths
+and one clock pin; a whole ``make signoff`` with ``--record``.

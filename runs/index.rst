@@ -40,6 +40,10 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
 019    songea_wce   clean make signoff, no   -66.7 (7) -1.63     -15.5  0         0     122,481 (die)
                     routed repair (SIGNOFF
                     FAIL on a stale row)
+020    wce_part     54% outline, sign-off    -0.8 (7)  -0.002     +14.8  0         0     19,835 (die)
+                    (SIGNOFF FAIL)
+020    songea_wce   planned tree, no routed  -22.8 (7) -0.19     +2.6   0         0 (8) 120,400 (die)
+                    repair, timing sign-off
 ====== ============ ======================== ========= ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.
@@ -52,5 +56,7 @@ Hold, overflow and DRC are not measured before the clock tree and routing.
 (6) extracted parasitics and the flow SDC, from the Vt swap stage; no
     sign-off run. Global route read -38.3 ps and +2.0 ps.
 (7) sign-off's figures at SS and FF; TNS over the failing setup
-    endpoints (43 in run 018, 63 in run 019).
+    endpoints (43 in run 018, 63 in run 019, 17 in run 020).
+(8) the detailed router's own count; sign-off's DRC was not run on the
+    top of run 020.
 Each run has its record in this folder.

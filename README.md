@@ -7,23 +7,25 @@ search, and sends the codewords to the write driver as 32 byte lanes. It is
 built in ASAP7 for an 850 MHz core clock, as an always-on top `songea_wce`
 and four copies of the partition `wce_part` on a switched rail.
 
-![routed top](runs/images/019_songea_wce_route.png)
+![routed top](runs/images/020_songea_wce_route.png)
 
-The picture is the routed top of run 019: signal and clock wires in the
+The picture is the routed top of run 020: signal and clock wires in the
 strip and the channels below and between the four partitions, with the
 supply grid and fill hidden.
 
-**Status: not signed off.** Run 020 built both levels at the outline
-derived for 54% utilization (die 775.926 x 155.170 um, 120,400 um2) and
-the top with its planned clock tree (doc/spec.rst, Clock trees and
-routing). The partition's sign-off passed 25 checks and misses setup by
-0.755 ps on three reset paths, clock pin slew on one pin (88.8 ps at TT)
-and, at 53.21%, the utilization band. The top's figures below come from
-run 020 where it is named; its sign-off run is listed under open items.
-Run 019 (commit 8ac62d7) was the last whole `make signoff` from a clean
-checkout. RTL freeze is declared at commit 8561dcd: an RTL change after it
-needs a reason from a report, a review or a failing test, written in its
-commit.
+**Status: not signed off.** Run 020 (commits 1b306e8 and after, up to
+the flow of 0651c52) built both levels at the outline derived for 54%
+utilization (die 775.926 x 155.170 um, 120,400 um2) and the top with its
+planned clock tree (doc/spec.rst, Clock trees and routing). The
+partition's sign-off passed 25 checks and misses setup by 0.755 ps on
+three reset paths, clock pin slew on one pin (88.8 ps at TT) and, at
+53.21%, the utilization band. The top's timing and layout sign-off
+(without DRC, LVS, gatesim, equivalence, power and IR) passes the clock
+check and hold at every corner and misses setup by 22.8 ps on 17 paths,
+with the routed repair stage left out. Run 019 (commit 8ac62d7) was the
+last whole `make signoff` from a clean checkout. RTL freeze is declared at
+commit 8561dcd: an RTL change after it needs a reason from a report, a
+review or a failing test, written in its commit.
 
 ## Targets and results
 
@@ -34,8 +36,8 @@ run in run 019.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +1.8 ps; top -66.7 ps (63 endpoints) | run 019 sign-off |
-| hold at FF | >= 0 | partition +14.8 ps; top -15.5 ps (10 endpoints) | run 019 sign-off |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition -0.755 ps (3 endpoints); top -22.8 ps (17 endpoints) | run 020 sign-off |
+| hold at FF | >= 0 | partition +14.8 ps; top +2.6 ps | run 020 sign-off |
 | throughput, 32 tracks | >= 5,400 Mb/s | 5,442.2 Mb/s | bench, workload run |
 | track interval | <= 320 cycles | 320 cycles | bench, workload run |
 | bench runs | all pass | partition 15 of 15, top 16 of 16; gatesim 24 of 24 at both levels on the final netlists | run 019 sign-off |
@@ -51,8 +53,8 @@ run in run 019.
 | IR drop at workload power | partition 0.6%, top 1.8% | partition 0.32%; top 1.46% (VDD_SW), 1.36% (VDD_AO), 1.10% (VSS) | run 019 sign-off |
 | static IR drop, both levels | 3% at 1.25 x workload power | VDD_SW 0.567%, VDD_AO 1.145%, VSS 1.482% (top and partition shares within 2.25% and 0.75%) | run 019 |
 | DRC, LVS | clean | both levels pass sign-off's DRC and LVS | run 019 sign-off |
-| clock skew at port registers | 5% of the period (58.8 ps) | top 90 ps at SS (88 of 709 registers over) | run 019 sign-off |
-| clock pin slew at TT | 60 ps | top 104.6 ps (66 pins over) | run 019 sign-off |
+| clock skew at port registers | 5% of the period (58.8 ps) | top 54.1 ps, none over | run 020 sign-off |
+| clock pin slew at TT | 60 ps | top 30.2 ps; partition 88.8 ps on one pin | run 020 sign-off |
 | four-state simulations | no unknown after reset or past a clamp | pass on the RTL | run 019 |
 | clamp structure | every partition output clamped | pass on the final top netlist | run 019 |
 
@@ -65,21 +67,24 @@ with generated vector cases (tests/cases/); the full-size RTL of both
 levels; the self-checking testbench (tb/wce_tb.sv) with full line and
 branch coverage; constraints for every mode; the flow of both levels from
 synthesis to GDS and timing views, with a Vt swap stage on the routed
-database; the partition's sign-off, rebuilt from a clean checkout (run
-019); one whole `make signoff` from a clean checkout (run 019), in which
-every sign-off check and own check gave a verdict; the project's own
+database; one whole `make signoff` from a clean checkout (run 019), in
+which every sign-off check and own check gave a verdict (the partition
+passed at the earlier outline); the top's planned clock tree, with which
+the top passes the clock check and hold at every corner (run 020); the
+partition port checker that closes review row F12; the project's own
 checks, each with a run on a bad input.
 
-Open, with their figures in signoff/pending: the top's setup and hold
-(the worst paths run between registers of the ungated tree and registers
-behind clock gates, whose branches arrive about 45 ps earlier at SS);
-port-register skew and clock pin slew at the top; the top's row in
-runs/signoff.csv; flat timing, which reads the same setup and hold misses
-(-66.5 ps, -15.4 ps); and tests for the mutants that survive at both
-levels (signoff/pending). A repair stage on the routed top
-(flow/top_repair.tcl) meets setup and hold in the timer with 165 added or
-resized cells, but its reroute costs a whole detailed route of the top
-and has not yet completed (runs 018 and 019), so run 019 left it out.
+Open, with their figures in signoff/pending: the top's setup (-22.8 ps
+on paths from the distribution's order registers to the partitions' block
+data, met in the timer by the routed repair stage, whose reroute still
+costs a whole detailed route of the top); the partition's setup on three
+reset paths (-0.755 ps), one clock pin's slew and its utilization (53.21%
+against 54% within half a point); flat timing, which reads the same setup
+miss (-25.1 ps); the top's row in runs/signoff.csv; ten surviving mutants,
+each with its reason; and review rows F17 to F19, where the RTL and the
+specification part. Hand-off views (`make handoff`), the UPF
+(rtl/songea_wce.upf) and its check (`make check-upf`) are written; release
+1.0 waits for the closing run.
 
 ## Use
 
