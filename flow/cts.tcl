@@ -2,17 +2,14 @@ source [file join [file dirname [info script]] load_corners.tcl]
 
 set block [ord::get_db_block]
 
-# srams and partitions come off the clock net while the tree is built.
-# The tree builder would give them a macro branch of its own, which clocked
-# the srams early, and it overstated the partitions' insertion delay and
-# strung 194 delay buffers ahead of the register tree
+# srams come off the clock net while the tree is built, since the tree
+# builder would give them a macro branch of its own, which clocked them
+# early
 set macros {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq $::env(SRAM_MASTER)} {
     set kind sram
-  } elseif {[info exists ::env(PART_MASTER)] && $master eq $::env(PART_MASTER)} {
-    set kind partition
   } else {
     continue
   }
@@ -51,10 +48,7 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# an sram joins the ungated leaf whose flops lie nearest its pin. A
-# partition joins the first net below the root on the way to its nearest
-# ungated flop, since its own tree adds about as much as the top's leaves
-# do; the long wires that this leaves are buffered below
+# an sram joins the ungated leaf whose flops lie nearest its pin
 foreach macro $macros {
   lassign $macro kind pin root
   lassign [pin_center $pin] x y
@@ -74,20 +68,11 @@ foreach macro $macros {
   if {![llength $nets]} {
     error "no ungated leaf of $root for [[$pin getInst] getName]"
   }
-  if {$kind eq "sram"} {
-    set net [lindex $nets 0]
-  } else {
-    set net [lindex $nets end-1]
-  }
+  set net [lindex $nets 0]
   $pin connect $net
   puts "[[$pin getInst] getName] clocked from [$net getName]"
 }
 repair_clock_nets
-
-# at the top, srams and partitions then move to nets of a chosen arrival
-if {[info exists ::env(PART_MASTER)]} {
-  source [file join [file dirname [info script]] top_clock_joins.tcl]
-}
 
 # timing from here on with the built tree
 set_propagated_clock [all_clocks]
