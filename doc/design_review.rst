@@ -322,8 +322,10 @@ power-down simulation.
        moved 16 registers behind the lane clock gates of two lanes onto
        the ungated tree, so that they loaded every cycle (run 018).
      - Only a register whose clock reaches the root through buffers alone
-       moves (Clock trees and routing).
-     - sign-off equivalence and gatesim, run 019
+       moved. The planned tree of run 020 moves no register between
+       branches: each register stays on its own head or gate.
+     - sign-off equivalence and gatesim, run 019; the tree stage's check
+       for unclocked pins, run 020
    * - F14
      - medium
      - The top's tree builder takes the clock gates for macro sinks and
