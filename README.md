@@ -94,6 +94,9 @@ make top-final                           # top to GDS, after the partition
 make top-views                           # the top's abstract and Liberty views
 make signoff                             # both levels from a clean checkout, then the own checks
 make check-floorplan check-bumps         # floorplan, scan and bump-map targets
+make top-clock-report                    # clock arrival and slew by group, each corner
+make check-upf                           # the UPF against the final top netlist
+make handoff                             # hand-off views of both levels in build/handoff
 bash .ci/run                             # what continuous integration runs
 ```
 
@@ -108,8 +111,8 @@ partition's scan-stitched global placement and leaves out the repair stage
 the partition's steps end 30 s before them.
 
 `make signoff` runs for hours: the partition's detailed routing alone
-took 50 minutes on 8 threads (run 015), the top's 112 minutes on 8
-threads, and the top's sign-off run 75 minutes on 5 cores, 71 of them in
+took 63 minutes on 10 threads (run 020), the top's 91 minutes on 10
+threads (run 020), and the top's sign-off run 75 minutes on 5 cores, 71 of them in
 DRC (run 019). `make -j2 signoff` runs the partition's sign-off while the
 top is built. `TOP_REPAIR=0` leaves out the repair stage on the routed
 top.
