@@ -130,7 +130,7 @@ $(1)/$(2).odb: $(1)/keys/$(2) $(FAST_COMB_LIBS)
 endef
 
 $(eval $(call stage_corners,$(P),4_cts,cts,$(P)/3_place.odb,$(PART_TOP),$(PART_SDC),$(PART_SDC_FILES),SRAM_MASTER=$(SRAM)))
-$(eval $(call stage_corners,$(P),5_1_grt,global_route,$(P)/4_cts.odb,$(PART_TOP),$(PART_SDC),$(PART_SDC_FILES),CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(PART_MAX_ROUTING_LAYER)))
+$(eval $(call stage_corners,$(P),5_1_grt,global_route,$(P)/4_cts.odb,$(PART_TOP),$(PART_SDC),$(PART_SDC_FILES),CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(PART_MAX_ROUTING_LAYER) SETUP_MARGIN_PS=$(PART_GRT_SETUP_MARGIN_PS)))
 $(eval $(call stage_corners,$(P),5_2_route,detail_route,$(P)/5_1_grt.odb,$(PART_TOP),$(PART_SDC),,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(PART_MAX_ROUTING_LAYER)))
 $(eval $(call stage_corners,$(P),5_3_fill,fill,$(P)/5_2_route.odb,$(PART_TOP),$(PART_SDC),,CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)'))
 

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load_corners.tcl]
 
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 # srams come off the clock net while the tree is built, since the tree
 # builder would give them a macro branch of its own, which clocked them
@@ -69,8 +70,34 @@ foreach macro $macros {
     error "no ungated leaf of $root for [[$pin getInst] getName]"
   }
   set net [lindex $nets 0]
-  $pin connect $net
-  puts "[[$pin getInst] getName] clocked from [$net getName]"
+  if {[llength $nets] == 1} {
+    $pin connect $net
+    puts "[[$pin getInst] getName] clocked from [$net getName]"
+    continue
+  }
+
+  # The sram gets a buffer of its own beside its pin, fed from the net
+  # above that leaf, since on the leaf itself its pin 50 um away slowed
+  # the leaf's clock pins to 88.8 ps at TT (run 020)
+  set macro [$pin getInst]
+  set leaf_master [[[$net getFirstOutput] getInst] getMaster]
+  set name [$macro getName]_clock
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
+  set macro_box [$macro getBBox]
+  if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
+    set bx [expr {[$macro_box xMin] - 3 * $micron - [$leaf_master getWidth]}]
+  } else {
+    set bx [expr {[$macro_box xMax] + 3 * $micron}]
+  }
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $nets 1]
+  set macro_net [odb::dbNet_create $block ${name}_net]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  puts "$name: [$leaf_master getName] from [[lindex $nets 1] getName], beside the leaf [$net getName]"
 }
 repair_clock_nets
 

@@ -18,7 +18,7 @@ legalize
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -phases {WNS_PATH WNS_CONE LAST_GASP}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -phases {WNS_PATH WNS_CONE LAST_GASP}
 repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 global_route -start_incremental
 legalize

@@ -20,9 +20,10 @@ foreach inst [$block getInsts] {
 
 # core = (growth x synthesized cell area + taps + srams) / 0.54, where 54% is
 # the utilization target of the final database; the growth for scan, the
-# clock tree, repair and hold buffers is the routed partition's of run 019
-# (8,898.9 um2 of cells from 6,731.9 um2 synthesized)
-set growth 1.322
+# clock tree, repair and hold buffers is the routed partition's of run 020
+# (8,758.7 um2 of cells from 6,731.9 um2 synthesized) at the outline of
+# this derivation with run 019's growth
+set growth 1.301
 set utilization 0.54
 set row_height 0.270
 set site_width 0.054
@@ -58,14 +59,38 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set tap_area [expr {$rows * $taps_per_row * $tap_cell_area}]
   set core_area [expr {($growth * $cell_area + $tap_area + $macro_area) / $utilization}]
 }
-set rows [expr {2 * int(ceil($core_height / $row_height / 2))}]
+set rows [expr {2 * int(round($core_height / $row_height / 2))}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# The width then comes from the 5:1 die and not from the area, since whole
+# row pairs move the ratio by up to 0.4% (4.974 to 1 from the area alone)
+# and the width moves the utilization by less than 0.2 point. The die is
+# w + 3 step + 2 edge wide for a partition w wide and a step of w plus its
+# channel, so each step on the grid near the area's gives the widest w
+# that keeps to that step and to the 5:1 width with the least edges.
+set die_target [expr {5.0 * ($core_height + 2 * $margin + $above)}]
+set grid $::env(TOP_X_GRID)
+set area_step [expr {ceil(($core_area / $core_height + 2 * $margin + $::env(TOP_CHANNEL)) / $grid)}]
+set part_width 0.0
+foreach offset {-3 -2 -1 0 1 2 3} {
+  set step [expr {($area_step + $offset) * $grid}]
+  set width [expr {min($die_target - 3 * $step - 2 * $::env(TOP_EDGE), $step - $::env(TOP_CHANNEL))}]
+  if {$width > $step - $grid - $::env(TOP_CHANNEL) && $width > $part_width} {
+    set part_width $width
+  }
+}
+if {$part_width == 0.0} {
+  error "no channel step gives a 5:1 die"
+}
+set core_width [expr {floor(($part_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
 set channel [top_channel [expr {$core_width + 2 * $margin}]]
-set top_width [expr {4 * ($core_width + 2 * $margin) + 3 * $channel + 2 * $::env(TOP_EDGE)}]
+# the top widens its edges to the 5:1 width
 set top_height [expr {$core_height + 2 * $margin + $above}]
+set top_width [expr {5.0 * $top_height}]
 puts [format "outline: cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $tap_area $macro_area $core_width $core_height]
+puts [format "outline: %.2f%% at a growth of %.3f" \
+  [expr {100.0 * ($growth * $cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}] $growth]
 puts [format "outline: top die %.3f x %.3f um (%.1f um2, %.3f to 1), channel %.3f um" \
   $top_width $top_height [expr {$top_width * $top_height}] [expr {$top_width / $top_height}] $channel]
 

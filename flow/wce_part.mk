@@ -37,6 +37,9 @@ PLACE_DENSITY = 0.60
 
 # routing
 PART_MAX_ROUTING_LAYER = M6
+# Setup margin of the repair at global route. In run 020 the flow's final
+# report read +4.4 ps where sign-off read -0.755 ps on the same paths
+PART_GRT_SETUP_MARGIN_PS = 10
 
 # Vt swaps on the routed database stop short of this hold slack, which
 # leaves the partition room for the few ps that flat timing reads worse
