@@ -18,8 +18,14 @@ TOP_REPAIR_HOLD_MARGIN_PS = 10
 # leaf has about 15 ps; 20 ps took 5,735, and the repair after routing
 # takes the rest
 TOP_TREE_HOLD_MARGIN_PS = 20
-# 0 passes the routed database through the repair stage unchanged
-TOP_REPAIR ?= 1
+# Setup margin of the repair at global route. Routed setup read 5.9 ps
+# better than at global route in run 020 and equalled sign-off's
+TOP_GRT_SETUP_MARGIN_PS = 10
+# 0 passes the routed database through the repair stage unchanged. Off by
+# default, since its detailed route worked through the whole top in run 020
+# (stopped after 40 minutes), so setup is repaired with a margin at global
+# route and hold at the tree stage
+TOP_REPAIR ?= 0
 BUMP_BAD = tests/cases/bumps_channel_vdd_sw
 TOP_SETTINGS = $(SETTINGS) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) BUMP_PAD=$(BUMP_PAD)
 
@@ -57,7 +63,7 @@ $(T)/$(1).odb: $(T)/keys/$(1) $(FAST_COMB_LIBS)
 endef
 
 $(eval $(call top_stage_corners,4_cts,top_cts,$(T)/3_4_scan_stitch.odb,SRAM_MASTER=$(SRAM) PART_MASTER=$(PART_TOP) HOLD_MARGIN_PS=$(TOP_TREE_HOLD_MARGIN_PS)))
-$(eval $(call top_stage_corners,5_1_grt,top_global_route,$(T)/4_cts.odb,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PART_MASTER=$(PART_TOP)))
+$(eval $(call top_stage_corners,5_1_grt,top_global_route,$(T)/4_cts.odb,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PART_MASTER=$(PART_TOP) SETUP_MARGIN_PS=$(TOP_GRT_SETUP_MARGIN_PS)))
 $(eval $(call top_stage_corners,5_2_route,detail_route,$(T)/5_1_grt.odb,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER)))
 # setup and hold repair on the routed database before fill, rerouting only
 # the nets that it changed, with parasitics extracted in a session ahead of

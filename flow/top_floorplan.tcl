@@ -42,18 +42,23 @@ set channel $::env(TOP_CHANNEL)
 set edge $::env(TOP_EDGE)
 set top_margin $::env(TOP_MARGIN)
 
-# outline
-set core_lx [snap $edge $x_grid]
+# outline, 5:1, the row of partitions in the middle of the width with at
+# least the edge margin each side
 set core_ly [snap $halo $row_height]
 set part_step [snap [expr {$part_width + $channel}] $x_grid]
 set strip_top [snap [expr {$core_ly + $sram_height + $halo}] $row_height]
 if {abs($strip_top - $::env(TOP_STRIP)) > 1e-6} {
   error "strip of $strip_top um, the partition was shaped for $::env(TOP_STRIP) um"
 }
-set core_ux [expr {$core_lx + 3 * $part_step + $part_width}]
 set core_uy [expr {$strip_top + $part_height}]
-set die_ux [expr {$core_ux + $core_lx}]
 set die_uy [expr {$core_uy + $top_margin}]
+set die_ux [expr {round(5.0 * $die_uy * [$block getDbUnitsPerMicron]) / double([$block getDbUnitsPerMicron])}]
+set span [expr {3 * $part_step + $part_width}]
+set core_lx [expr {floor(($die_ux - $span) / 2.0 / $x_grid + 1e-6) * $x_grid}]
+if {$core_lx < $edge - 1e-6 || $die_ux - $core_lx - $span < $edge - 1e-6} {
+  error "edges of [expr {$core_lx}] and [expr {$die_ux - $core_lx - $span}] um, least $edge um"
+}
+set core_ux [expr {$core_lx + $span}]
 puts [format "outline: die %.3f x %.3f um, partition %.3f x %.3f um, channel %.3f um, strip %.3f um" \
   $die_ux $die_uy $part_width $part_height [expr {$part_step - $part_width}] $strip_top]
 

@@ -61,13 +61,14 @@ global_route -congestion_iterations 50 -resistance_aware \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
 set_propagated_clock [all_clocks]
 
-# Slew repair with global route parasitics, every placed cell held where it
-# is, so that the legaliser moves only the new buffers and any resized cell
-# and no other net is rerouted. Let free on the same placement, it moved
-# other cells as well, and after the incremental route setup read -70.9 ps
-# instead of -24.4 and hold -38.7 ps instead of -0.2. Hold repair here took
-# over 15 minutes for 189 endpoints, legalising and rerouting after every
-# few buffers, and is left to the tree stage.
+# Slew and setup repair with global route parasitics, every placed cell
+# held where it is, so that the legaliser moves only the new buffers and any
+# resized cell and no other net is rerouted. Let free on the same placement,
+# it moved other cells as well, and after the incremental route setup read
+# -70.9 ps instead of -24.4 and hold -38.7 ps instead of -0.2. Setup is
+# repaired with a margin here, since the routed repair reroutes the whole
+# top. Hold repair here took over 15 minutes for 189 endpoints, legalising
+# and rerouting after every few buffers, and is left to the tree stage.
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -77,6 +78,9 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -global_routing
 repair_design
+report_worst_slack -max
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_gate_cloning \
+  -phases {WNS_PATH WNS_CONE LAST_GASP}
 foreach pair $held {
   lassign $pair inst master
   if {[[$inst getMaster] getName] ne $master} {
