@@ -379,7 +379,8 @@ power-down simulation.
        (rtl/wce_slot.v). Safe for the power-down order, but not the
        specification's definition. ``blk_ready`` is low in the first cycle
        after the partition reset with the input register empty.
-     - Open. The interface describes the RTL; the specification is to be
-       brought to it or the RTL changed.
-     - the partition port checker (tb/wce_part_watch.sv) allows the one
-       cycle
+     - Closed. The specification (Window, Commit) now gives both as the
+       RTL and the interface do. The power-down order rests only on
+       ``part_idle`` being low in a search and in the cycle before it.
+     - the partition port checker (tb/wce_part_watch.sv), which checks
+       both rules and allows the one cycle

@@ -147,8 +147,8 @@ last flag is kept for every stored block.
 An accepted block is held in the partition's input register until it is
 written. The write takes place in a cycle in which the block's bank is not
 being read by the search and the track's window has room. ``blk_ready`` is
-high while the input register is empty, so a block is accepted at most every
-second cycle.
+high while the input register is empty, except in the first cycle after the
+partition reset, so a block is accepted at most every second cycle.
 
 Slots
 ~~~~~
@@ -218,8 +218,10 @@ the scrambler state and seed are formed from the
 held base, and the window's read pointer moves to block i+1. The codeword
 leaves with its local track number and block i's last flag.
 
-``part_idle`` is high in a cycle in which no search is in progress and none
-starts in the next cycle.
+``part_idle`` is low in every cycle of a search and in the cycle before one
+starts. It is also low in the last cycle of a slot and the first cycle of the
+next when the next slot's track holds a block, whether a search then starts
+or not. The power-down order needs only the first rule.
 
 
 Top ``songea_wce``
