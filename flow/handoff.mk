@@ -84,7 +84,16 @@ $(HANDOFF)/ir_drop.txt: $(CHECKS)/ir/summary.txt scripts/handoff_ir.py
 	  --part-signoff $(BUILD)/signoff/$(PART_TOP)/report.json --top-signoff $(BUILD)/signoff/$(TOP_TOP)/report.json \
 	  --out $@ > /dev/null
 
-HANDOFF_FILES += $(HANDOFF)/$(TOP_TOP).upf $(HANDOFF)/bumps.csv $(HANDOFF)/ir_drop.txt
+# pictures of the top's drop on each rail
+HANDOFF_IR_IMAGES = $(foreach rail,$(IR_IMAGE_RAILS),$(HANDOFF)/ir_$(rail).png)
+$(HANDOFF)/ir_worst.txt: $(CHECKS)/ir/summary.txt scripts/ir_image.py
+	@$(MAKE) --no-print-directory ir-images IR_DIR=$(CHECKS)/ir
+	@mkdir -p $(dir $@)
+	cp $(foreach rail,$(IR_IMAGE_RAILS),$(CHECKS)/ir/ir_$(rail).png) $(CHECKS)/ir/ir_worst.txt $(HANDOFF)/
+$(HANDOFF_IR_IMAGES): $(HANDOFF)/ir_worst.txt
+
+HANDOFF_FILES += $(HANDOFF)/$(TOP_TOP).upf $(HANDOFF)/bumps.csv $(HANDOFF)/ir_drop.txt $(HANDOFF)/ir_worst.txt \
+  $(HANDOFF_IR_IMAGES)
 HANDOFF_BAD = tests/cases/handoff_bad
 
 handoff: $(HANDOFF_FILES)

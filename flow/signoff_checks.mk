@@ -4,7 +4,7 @@ CHECK_THREADS = 3
 CHECK_TIMEOUT = 3600
 PART_COPIES = 4
 
-.PHONY: check-flat-timing check-flat-timing-bad check-slvt check-slvt-bad check-ir check-ir-bad
+.PHONY: check-flat-timing check-flat-timing-bad check-slvt check-slvt-bad check-ir check-ir-bad ir-images ir-images-bad
 
 # inputs are the final views; CHECK_STAGE=3_place takes the placed databases
 # instead, with netlists, estimated parasitics and vectorless power written
@@ -185,3 +185,23 @@ check-ir-bad:
 	  echo "check-ir-bad: the check passed a bad input"; exit 1; \
 	fi
 	$(call expect,check-ir-bad,$(CHECKS)/bad/ir/summary.txt,tests/cases/ir_bad/expected.txt)
+
+# pictures of the top's drop by rail, from the voltage files of check-ir
+IR_DIR ?= $(CHECKS)/ir
+IR_IMAGE_RAILS = VDD_AO VDD_SW VSS
+IR_IMAGE = python3 scripts/ir_image.py --ground VSS --volts $(IR_VOLTS) --bin $(IR_TILE_UM)
+IR_IMAGE_BAD = tests/cases/ir_image_bad
+
+ir-images:
+	$(call inputs,ir-images,$(T)/outline.json $(foreach rail,$(IR_IMAGE_RAILS),$(IR_DIR)/top_$(rail).voltage.csv))
+	@$(IR_IMAGE) --dir $(IR_DIR) --rails $(IR_IMAGE_RAILS) --outline $(T)/outline.json
+
+# a voltage file cut short
+ir-images-bad:
+	@rm -rf $(CHECKS)/ir_images_bad && mkdir -p $(CHECKS)/ir_images_bad
+	@cp $(IR_IMAGE_BAD)/top_VDD_AO.voltage.csv $(CHECKS)/ir_images_bad/
+	@if $(IR_IMAGE) --dir $(CHECKS)/ir_images_bad --rails VDD_AO --outline $(IR_IMAGE_BAD)/outline.json \
+	  > $(CHECKS)/ir_images_bad/check.log 2>&1; then \
+	  echo "ir-images-bad: ir_image.py passed a voltage file cut short"; exit 1; \
+	fi
+	$(call expect,ir-images-bad,$(CHECKS)/ir_images_bad/check.log,$(IR_IMAGE_BAD)/expected.txt)
