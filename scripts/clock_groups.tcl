@@ -122,4 +122,18 @@ foreach group {ungated gated port sram partition ring_clk} {
   }
 }
 puts $out $port_line
+
+# insertion delay from each clock port
+proc span {rows groups} {
+  set arrivals {}
+  foreach row $rows {
+    if {[lindex $row 0] in $groups} {
+      lappend arrivals [lindex $row 1]
+    }
+  }
+  lassign [stats $arrivals] count min median max
+  return [format "%.1f to %.1f ps over %d" $min $max $count]
+}
+puts $out "latency clk: registers [span $rows {ungated gated}], partition clock pins [span $rows partition]"
+puts $out "latency ring_clk: registers [span $rows ring_clk]"
 close $out
