@@ -90,6 +90,14 @@ The partition's files serve all four instances. In the top's SPEF each
 partition is a macro, so flat analysis reads the partition's SPEF once for
 each instance.
 
+``make handoff`` also copies the pictures of the top's static IR drop on
+each rail (``ir_VDD_AO.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png``) and the
+list of their worst bins (``ir_worst.txt``), which ``make ir-images`` draws
+from the voltage files of check-ir. ``make integration-figures`` writes the
+top's signal ports by side (build/songea_wce/reports/pin_table.rst) and the
+insertion delay of clk and ring_clk at each corner (clock_latency.txt in the
+same folder, from the reports of ``make top-clock-report``).
+
 
 Power intent
 ------------

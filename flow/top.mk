@@ -23,7 +23,7 @@ TOP_REPAIR ?= 1
 BUMP_BAD = tests/cases/bumps_channel_vdd_sw
 TOP_SETTINGS = $(SETTINGS) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) BUMP_PAD=$(BUMP_PAD)
 
-.PHONY: top-clock-report top-floorplan top-pdn top-cts top-route top-final top-final-image top-views top-bumps top-report top-image check-bumps check-bumps-bad
+.PHONY: top-clock-report integration-figures top-floorplan top-pdn top-cts top-route top-final top-final-image top-views top-bumps top-report top-image check-bumps check-bumps-bad
 
 # stage, script, input, inputs that the result depends on beyond the
 # previous stage, the script and the constraints
@@ -149,3 +149,20 @@ $(T)/reports/clock_groups_%.txt: $(T)/6_final.odb scripts/clock_groups.tcl $(P)/
 	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(T)/logs/clock_groups_$*.log scripts/clock_groups.tcl > /dev/null
 	@cat $@
 top-clock-report: $(foreach corner,slow typical fast,$(T)/reports/clock_groups_$(corner).txt)
+
+# signal ports by side and the insertion delay of both clocks at each corner,
+# for the integration guide
+$(T)/reports/pin_table.rst: $(T)/6_final.odb scripts/pin_table.tcl
+	@mkdir -p $(dir $@) $(T)/logs
+	DB=$< OUT=$@ PART_MASTER=$(PART_TOP) openroad -no_init -no_splash -threads 1 -exit -log $(T)/logs/pin_table.log \
+	  scripts/pin_table.tcl > /dev/null
+	@cat $@
+
+$(T)/reports/clock_latency.txt: $(foreach corner,slow typical fast,$(T)/reports/clock_groups_$(corner).txt)
+	@$(foreach corner,slow typical fast,grep -q '^latency ring_clk' $(T)/reports/clock_groups_$(corner).txt \
+	  || { echo "FAIL integration-figures: no latency in $(T)/reports/clock_groups_$(corner).txt"; exit 1; };)
+	@$(foreach corner,slow typical fast,\
+	  sed -n 's/^latency /$(corner) ($(CLOCK_SPEF_$(corner)) parasitics) /p' $(T)/reports/clock_groups_$(corner).txt;) > $@
+	@cat $@
+
+integration-figures: $(T)/reports/pin_table.rst $(T)/reports/clock_latency.txt
