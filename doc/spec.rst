@@ -518,33 +518,38 @@ first outline 2,592 sites by 270 rows (139.97 x 72.90 um). The derivation
 takes a partition's outline equal to its core, so any margin between the
 two adds to the die in both directions.
 
-The outline at RTL freeze comes from the routed partition of run 019.
-Synthesis gives 6,731.9 um2 of cells, and routing took them to 8,898.9 um2
-(a growth of 1.322) beside 59.3 um2 of taps and two SRAMs of 702.2 um2.
-The partition floorplan (flow/part_floorplan.tcl) sizes the core as
-(1.322 x synthesized cell area + taps + SRAMs) / 0.54, with taps counted
+The outline at RTL freeze comes from the routed partitions of runs 019 and
+020. Synthesis gives 6,731.9 um2 of cells, and routing took them to
+8,758.7 um2 in run 020 (a growth of 1.301, against 1.322 in run 019 at a
+sparser outline) beside taps and two SRAMs of 702.2 um2. The partition
+floorplan (flow/part_floorplan.tcl) sizes the core as
+(1.301 x synthesized cell area + taps + SRAMs) / 0.54, with taps counted
 as the tap placer lays them, one each two tap distances a row and an end
-cap at each end. It takes the channel as the top builds it, the least
-channel of 10 um rounded up to the 0.432 um x grid, and sets the height
-so that the die is a 5:1 rectangle. The first routed outline (185.004 x
-109.620 um partitions, 781.164 x 156.790 um die) read 52.7% and was
-derived again in this way. The final database must read 54% within half
-a point.
+cap at each end. The height follows from the 5:1 die for that area and is
+rounded to the nearest pair of rows. The width is then taken from the 5:1
+die, not from the area, for the channel as the top builds it (the least
+channel of 10 um, with the partition pitch rounded up to the 0.432 um x
+grid). Whole row pairs move the ratio by up to 0.4%, while the width moves
+the utilization by less than 0.2 point. The top widens its edge margins
+to meet the 5:1 width exactly. The final database must read 54% within
+half a point. Earlier outlines were 185.004 x 109.620 um (run 019, 52.7%)
+and 183.654 x 108.000 um (run 020, 53.21%).
 
 ====================== ============================================ ===========
 item                   derivation                                   value
 ====================== ============================================ ===========
-partition core         content at 54%, rounded to sites and rows    181.494 x
-                                                                    105.840 um
-partition outline      core plus 1.08 um margins on every side      183.654 x
-                                                                    108.000 um
-channel                partition pitch less the partition width,    10.314 um
+partition core         content at 54%, rows to the nearest pair,    180.036 x
+                       width from the 5:1 die                       104.760 um
+partition outline      core plus 1.08 um margins on every side      182.196 x
+                                                                    106.920 um
+channel                partition pitch less the partition width,    10.044 um
                        on the 0.432 um placement grid
 top strip height       SRAM height plus halos, on the row grid      46.170 um
-die width              4 partitions, 3 channels, 5.184 um margins   775.926 um
-die height             strip, partition and a 1 um north band       155.170 um
-die area               at most 121,200 um2                          120,400 um2
-die outline            775.926 / 155.170                            5.00:1
+die height             strip, partition and a 1 um north band       154.090 um
+die width              5 x die height, partitions centred, edge     770.450 um
+                       margins of at least 5.184 um
+die area               at most 121,200 um2                          118,719 um2
+die outline            770.450 / 154.090                            5.000:1
 ====================== ============================================ ===========
 
 Placement
