@@ -1001,9 +1001,14 @@ wce_part 1     run across the joint of         proof part_001     no output of `
 wce_part 4     bit 4 of scorer 6's path        proof part_004     no output of ``wce_score``
                                                                   changes, since no select, head or
                                                                   valid compare reads that bit
-wce_part 23    reset value of one depth-2      none               left, since every search writes
-               state of row 7                                     row r in cycle 4 + r before a
-                                                                  batch reads it
+wce_part 23    reset value of row 7's word 6   none               left, since every search writes
+               (bit 23, a run length bit)                         row r in cycle 4 + r before a
+                                                                  batch reads it, row 7 is also
+                                                                  read for batches 60 to 63, which
+                                                                  hold no valid path, and a slot
+                                                                  without a search leaves only a
+                                                                  best head that compare-select
+                                                                  drops in cycle 7 of the next one
 wce_part 102   pending probe, block being      partition bench,   caught
                accepted                        run sweep
 wce_part 103   pending probe, stored blocks    partition bench,   caught
@@ -1011,16 +1016,22 @@ wce_part 103   pending probe, stored blocks    partition bench,   caught
 wce_part 104   window probe of the block       partition bench,   caught
                written in a slot's last cycle  run sweep
 wce_part 105   ``hold_a_load`` in every cycle  none               left, since ``summary_a`` then
-               of a search                                        differs only in cycle 4, whose
-                                                                  batch lies past the last path,
-                                                                  and compare-select restarts in
-                                                                  cycle 7
+               of a search                                        differs only in cycle 4 and, in
+                                                                  the first search after a reset,
+                                                                  in cycle 2, where the scorers'
+                                                                  batch lies past the last path
+                                                                  and the depth-1 combiners do not
+                                                                  read it
 wce_part 108   row 3's clock gate not opened   none               left, like 23
                by the reset
-wce_part 109   analyser 4's stage-1 gate open  none               left, since the extra loads fall
-               in every cycle out of reset                        where no summary is held and the
-               and shut in it                                     loads after each read are
-                                                                  unchanged
+wce_part 109   analyser 4's stage-1 gate open  none               left, since the loads after each
+               in every cycle out of reset                        read are unchanged, the first
+               and shut in it                                     cycle after a reset overwrites
+                                                                  the stage, and a search of one or
+                                                                  two blocks holds other summaries
+                                                                  only for the blocks that its
+                                                                  joins skip, and for slots without
+                                                                  a search, like 23
 songea_wce 2   ``cw_track`` of partition 0     proof top_002      left: the proof shows that the
                loaded without a commit                            track differs only without
                                                                   ``cw_valid``, but the packer also
@@ -1052,3 +1063,7 @@ A proof takes the clock gate as an AND of clock and enables, the same in
 both designs. That is sound for the proofs kept here, whose mutated logic
 lies in ungated registers or in combinational logic, because equal inputs
 of a gated register keep it equal under any enable.
+
+``equiv_induct`` shows that the two designs stay equal once their matched
+signals have agreed for the proof's depth (4 cycles). That they agree over
+the first cycles after a reset is not proved by these targets.
