@@ -13,6 +13,7 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 set hold_floor $::env(ECO_HOLD_FLOOR_PS)
+set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set max_rounds 12
 
 proc report_slack {label} {
@@ -37,7 +38,7 @@ proc slvt_cell {cell_name} {
   return [lindex $cells 0]
 }
 
-# Vt swaps on the cells of every failing setup path, round by round. The
+# Vt swaps on the cells of every setup path within the margin, round by round. The
 # flavours share their layout, so the routing stands as it is. A round that
 # takes hold at either corner below the floor is undone, and the stage stops.
 # Paths from scan_en and test_mode are passed over: the flow SDC leaves them
@@ -45,7 +46,7 @@ proc slvt_cell {cell_name} {
 report_slack "before"
 set total 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin]
   if {![llength $paths]} {
     break
   }

@@ -15,8 +15,9 @@ TOP_REPAIR_HOLD_MARGIN_PS = 10
 # +16.7 ps there and -15.5 ps at sign-off, a scan hop between leaves of
 # the old tree. A margin of 35 ps on the planned tree took 10,941 buffers
 # and stopped at the 40% bound (RSZ-0060), since every scan hop within a
-# leaf has about 15 ps; 20 ps took 5,735, and the repair after routing
-# takes the rest
+# leaf has about 15 ps. With 20 ps in run 020 the tree stage read +14.2 ps
+# and sign-off +2.6 ps, so its worst path lost 11.6 ps on the way, and the
+# margin keeps that loss with 8 ps to spare
 TOP_TREE_HOLD_MARGIN_PS = 20
 # Setup margin of the repair at global route. Routed setup read 5.9 ps
 # better than at global route in run 020 and equalled sign-off's

@@ -44,3 +44,6 @@ PART_GRT_SETUP_MARGIN_PS = 10
 # Vt swaps on the routed database stop short of this hold slack, which
 # leaves the partition room for the few ps that flat timing reads worse
 ECO_HOLD_FLOOR_PS = 10
+# and swap on every path under this setup slack, since sign-off read
+# -0.755 ps in run 020 where this stage's own extraction read +4.4 ps
+ECO_SETUP_MARGIN_PS = 8
