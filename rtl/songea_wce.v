@@ -26,6 +26,7 @@ module songea_wce (
 
   wire         core_rst_n;
   reg          reset_n;
+  wire         ring_rst_sync_n;
   wire         ready;
   wire [31:0]  lane_valid;
 
@@ -145,9 +146,17 @@ module songea_wce (
     reset_n <= core_rst_n;
   end
 
+  // ring reset in the clk domain, which holds off beats and searches while
+  // the ring node is in reset
+  wce_rst_sync u_ring_reset_sync (
+    .clk         (clk),
+    .rst_async_n (ring_rst_n),
+    .rst_sync_n  (ring_rst_sync_n)
+  );
+
   // formatter port, where a start request holds in_ready low for a cycle even
   // when it is refused, which keeps the start check off the in_ready path
-  assign accept_next = config_valid & enable & parts_on_next & ~bist_en & ~mbist_start;
+  assign accept_next = config_valid & enable & parts_on_next & ~bist_en & ~mbist_start & ring_rst_sync_n;
   assign in_ready = ready & core_rst_n;
 
   // blocks may be offered in the next cycle, where the synchroniser output
@@ -200,7 +209,7 @@ module songea_wce (
   // the partitions are clamped and in reset from the moment rst_n asserts
   assign pwr_off_ack = off_ack | ~core_rst_n;
 
-  assign room_enable = parts_on & ~request_seen & config_valid & ~bist_en & ~mbist_start;
+  assign room_enable = parts_on & ~request_seen & config_valid & ~bist_en & ~mbist_start & ring_rst_sync_n;
 
   // partition 0
   wce_part u_part0 (

@@ -5,6 +5,9 @@ package wce_watch;
   // set by the bench in every cycle in which no partition may be offered a block
   bit    offer_stop;
 
+  // set by the bench in every cycle in which no track may start a search
+  bit    room_stop;
+
   // checkers in place, and their messages for the bench's verdict
   int    watched;
   string faults [$];
@@ -85,6 +88,10 @@ module wce_part_watch #(
 
     if (wce_watch::offer_stop && blk_valid === 1'b1) begin
       report("blk_valid high between the power-down request and the opening of the clamps");
+    end
+
+    if (wce_watch::room_stop && trk_room !== 8'd0) begin
+      report("trk_room high while the ring node was in reset");
     end
 
     if (rst_n !== 1'b1) begin

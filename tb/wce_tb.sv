@@ -1120,6 +1120,21 @@ module wce_tb;
                             && ((offer_span && !(power_acked && pwr_off_ack === 1'b0)) || pwr_off_ack === 1'b1);
   end
 
+  // ring_rst_n at the last three clk edges. Its synchroniser in the clk domain clears at once and releases at
+  // the second edge, and in_ready and trk_room follow a cycle later, so neither may be high at an edge that
+  // follows a low sample within three edges
+  logic [2:0] ring_low;
+  int         ring_offers;
+
+  always @(posedge clk) begin
+    ring_low <= {ring_low[1:0], ring_rst_n !== 1'b1};
+    if (ring_low != 3'd0 && in_valid === 1'b1) ring_offers++;
+  end
+
+  always @(negedge clk) begin
+    wce_watch::room_stop = checks_on && ring_low != 3'd0;
+  end
+
   // slot position of the partitions, counted from the opening of the clamps: the partition reset ends in
   // the first cycle of slot 0 and the clamps open in its second
   int   slot_position;
@@ -1174,6 +1189,9 @@ module wce_tb;
   // introduction 2-sequence, section 2, overlapping implication)
   reset_formatter: assert property (@(posedge clk) disable iff (!checks_on) !rst_n |-> !(in_valid && in_ready))
     else fail("a beat was accepted while rst_n was low");
+
+  reset_ring_formatter: assert property (@(posedge clk) disable iff (!checks_on) (ring_low != 3'd0) |-> !(in_valid && in_ready))
+    else fail("a beat was accepted while the ring node was in reset");
 
   reset_configuration: assert property (@(posedge clk) disable iff (!checks_on || !rst_n) !ring_seen_live |-> !in_ready)
     else fail("in_ready high after a core reset while the ring node has not left its reset, so no configuration can have arrived");
@@ -1789,10 +1807,12 @@ module wce_tb;
       check_counters("after a core reset");
     end
 
-    // ring reset alone in mid traffic, with a packet on the ring
+    // ring reset alone in mid traffic, with a packet on the ring and beats offered throughout the reset
     set_weights(4, 2, 1);
     queue_all(6, 1'b1);
     wait_cycles(600 + random_below(400));
+    queue_all(12, 1'b1);
+    ring_offers = 0;
     fork
       begin
         logic [23:0] reply;
@@ -1801,6 +1821,8 @@ module wce_tb;
       end
       ring_reset(4, 1'b1);
     join
+    if (ring_offers < 40) fail($sformatf("beats offered in only %0d cycles of the ring reset", ring_offers));
+    ready_within(200, "beats after a ring reset");
     ring_first_access();
     ring_expect(ID, 8'h57, 8'hff, "after a ring reset");
     ring_expect(W_RDS, 8'h04, 8'h0f, "after a ring reset");
