@@ -147,7 +147,8 @@ module songea_wce (
   end
 
   // ring reset in the clk domain, which holds off beats and searches while
-  // the ring node is in reset
+  // the ring node is in reset and clears the start reference of the
+  // configuration copy
   wce_rst_sync u_ring_reset_sync (
     .clk         (clk),
     .rst_async_n (ring_rst_n),
@@ -553,6 +554,7 @@ module songea_wce (
   wce_cfg u_cfg (
     .clk            (clk),
     .rst_n          (reset_n),
+    .ring_rst_n     (ring_rst_sync_n),
     .scan_en        (scan_en),
     .config_hold    (config_hold),
     .config_request (config_request),

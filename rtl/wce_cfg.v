@@ -1,6 +1,7 @@
 module wce_cfg (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        ring_rst_n,
   input  wire        scan_en,
   input  wire [18:0] config_hold,
   input  wire        config_request,
@@ -53,17 +54,27 @@ module wce_cfg (
     if (!rst_n) begin
       config_ack <= 1'b0;
       config_valid <= 1'b0;
-      start_seen <= 1'b0;
       credit_load <= 1'b0;
       mbist_start <= 1'b0;
     end else begin
       credit_load <= capture & ~config_valid;
-      mbist_start <= capture & config_valid & ~fresh & (toggle != start_seen);
+      mbist_start <= capture & ~fresh & (toggle != start_seen) & ring_rst_n;
       if (capture) begin
         config_ack <= request_seen;
         config_valid <= 1'b1;
-        start_seen <= toggle;
       end
+    end
+  end
+
+  // the start reference follows the ring's toggle and is cleared by the ring
+  // reset alone, so that a start in the first update after a core reset is
+  // seen and refused. No start is taken during the ring reset, since a word
+  // still in transfer would then differ from the cleared reference.
+  always @(posedge clk) begin
+    if (!ring_rst_n) begin
+      start_seen <= 1'b0;
+    end else if (capture && rst_n) begin
+      start_seen <= toggle;
     end
   end
 

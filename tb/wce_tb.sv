@@ -1734,6 +1734,22 @@ module wce_tb;
         if (in_ready !== 1'b1) fail("in_ready low after a ring reset, as if a test had started");
       end
     end
+
+    // a start whose transfer a core reset overtakes is carried by the first update after it, and refused
+    fork
+      ring_write(MBIST_CTRL, 8'h01);
+      begin
+        wait (ring_request);
+        repeat (4) @(posedge ring_clk);
+        #(4.0);
+        core_reset(80);
+      end
+    join
+    ready_within(600, "start in the first update after a core reset");
+    ring_wait(16);
+    ring_expect(MBIST_STATUS, REFUSED, 8'h0f, "start in the first update after a core reset");
+    queue_all(3, 1'b1);
+    wait_drained(8000, "traffic after a refused start");
   endtask
 
   task automatic run_pwrdown();
