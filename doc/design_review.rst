@@ -360,18 +360,28 @@ power-down simulation.
        ring node is in reset. The RTL has no such term
        (rtl/songea_wce.v), so beats are taken during a ring reset and
        ENABLE falls back to 1 in the clk domain.
-     - Open. An RTL change, with a bench run that resets the ring node
-       alone in mid-traffic.
-     - none yet
+     - ``ring_rst_n`` reaches the clk domain through a third reset
+       synchroniser, whose output gates the ``in_ready`` register and
+       ``trk_room``. Both are low from the first clk edge after
+       ``ring_rst_n`` asserts until edge 3 or 4 after it rises.
+     - bench run resets (a ring reset in mid-traffic with beats offered
+       throughout), with the formatter rule at every edge of every run and
+       the ``trk_room`` rule in make check-part-ports. Without the term the
+       resets run fails (make check-reset-bad).
    * - F18
      - low
      - A MBIST start that arrives with the first configuration update
        after a core reset is dropped without setting REFUSED, since the
        start pulses only with a valid configuration (rtl/wce_cfg.v), and
        the refusal term for an invalid configuration can never act.
-     - Open. The RTL or the specification is to be changed, with a bench
-       run of a start in the first update.
-     - none yet
+     - The clk side's start reference is cleared by the ring reset alone
+       and kept over a core reset, and the start no longer waits for a
+       valid configuration (rtl/wce_cfg.v). A new start in the first update
+       is seen and refused by the CFG_VALID term, and an unchanged toggle
+       starts nothing.
+     - bench run mbist (a start whose transfer a core reset overtakes,
+       expecting REFUSED). Without the change the mbist run fails (make
+       check-reset-bad).
    * - F19
      - low
      - ``part_idle`` also falls in the last and first cycle of a slot

@@ -371,8 +371,8 @@ the paths whole.
 Scan
 ----
 
-The design has full scan. Every flop is a kit scan flop except the four
-flops of the two reset synchronisers, which stay off the chains. Clock gates
+The design has full scan. Every flop is a kit scan flop except the six
+flops of the three reset synchronisers, which stay off the chains. Clock gates
 take ``scan_en`` on their test enable, so every gated flop shifts. Each chain
 stays within one clock and one power domain, and ``test_mode`` opens the
 clamps, so each partition chain reaches its ``scan_out`` bit through a

@@ -78,7 +78,7 @@ released and all of these held in the cycle before:
 
 - the clk domain had taken the configuration from the ring since the core
   reset (PWR_STATUS.CFG_VALID), and its copy of CTRL.ENABLE was 1,
-- the ring node was not in reset,
+- the clk synchroniser of ``ring_rst_n`` was released,
 - the power controller was on, or in its last cycle before the clamps open,
   and the synchronised ``pwr_off_req`` was low,
 - no MBIST test was running and no MBIST start was being checked,
@@ -101,6 +101,12 @@ each other.
 After a core reset ``in_ready`` stays low at least until the clamps open, at
 edge 22 after ``rst_n`` rises, and until the clk domain has taken its first
 configuration update from the ring.
+
+A ring reset takes ``in_ready`` low at the first clk edge after
+``ring_rst_n`` asserts, so a beat can still be taken at that edge. The clk
+synchroniser of ``ring_rst_n`` is released at edge 2 or 3 after
+``ring_rst_n`` rises, and ``in_ready`` can rise one edge later. ``trk_room``
+is low over the same span.
 
 Write driver interface
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -567,8 +573,9 @@ Power and resets
    * - ring reset alone
      - The ring registers take their reset values, and the clk copy takes
        them with the ring's update after the reset. Lane credit counts and
-       MBIST tests are unaffected. The clk side keeps ``in_ready`` low and
-       takes no beat while the ring node is in reset.
+       MBIST tests are unaffected. ``in_ready`` and ``trk_room`` are low
+       from the first clk edge after ``ring_rst_n`` asserts until edge 3 or
+       4 after it rises (Formatter interface).
    * - ring reset during a configuration transfer
      - The clk copy takes either the values in transfer or the ring's reset
        values, then the reset values with the ring's update. A start carried

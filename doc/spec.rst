@@ -388,6 +388,13 @@ whenever it sees the copy invalid. The ring also sends an update when its
 own reset ends, which gives the clk domain the ring's reset values. New
 weights reach a search only at the start of a slot.
 
+A start is carried as a toggle. The clk side compares it with its start
+reference, the toggle of the last update taken, and only the ring reset
+clears that reference. A core reset therefore leaves it, so a start carried
+by the first update after a core reset is seen and refused, while an
+unchanged toggle starts nothing. No start is taken while the clk copy of
+``ring_rst_n`` is asserted.
+
 
 Clocks and resets
 -----------------
@@ -408,6 +415,9 @@ and ``ring_out_valid`` are gated by the synchroniser output, so no port
 offers or accepts a transfer once its domain's reset has asserted. Every
 other flop resets synchronously, and every clock gate is enabled while its
 domain is in reset, so that the flops behind it take their reset values.
+``ring_rst_n`` also has a third synchroniser on clk, whose output holds
+``in_ready`` and ``trk_room`` low and clears the clk side's start reference
+(Register ring).
 
 ================= ================= ============================================
 reset             minimum length    effect of this reset alone
@@ -429,8 +439,11 @@ ring_rst_n        4 ring_clk cycles The ring registers take their reset values
                                     the clk domain takes the reset weights and
                                     enable. Lane credit counts and MBIST runs
                                     are unaffected. The clk side keeps
-                                    ``in_ready`` low and takes no beat while
-                                    the ring node is in reset.
+                                    ``in_ready`` and ``trk_room`` low and
+                                    takes no beat from the first clk edge
+                                    after ``ring_rst_n`` asserts until edge 3
+                                    or 4 after it is released, the delay of
+                                    the clk synchroniser and one register.
 partition reset   16 clk cycles     Given by the power controller. The window
                                     pointers, track states and search engine
                                     clear.
@@ -848,8 +861,8 @@ the slow corner's delays and hide hold misses at the top.
 Test
 ----
 
-The design has full scan. Every flop is a kit scan flop except the four
-flops of the two reset synchronisers, which need an asynchronous clear that
+The design has full scan. Every flop is a kit scan flop except the six
+flops of the three reset synchronisers, which need an asynchronous clear that
 no kit scan flop has. They stay off the chains, and ``rst_n`` and
 ``ring_rst_n`` are held high during scan test. Clock gates are ``wce_icg``
 wrappers with ``scan_en`` on their test enable, so every gated flop shifts.
@@ -971,6 +984,11 @@ check-part-ports     all twelve runs of the top's bench pass with the checker
 check-dist-drain-bad tests/cases/dist_drain_bad keeps the distribution sending
                      during the power-down drain, and the pwrdown run fails on
                      the ``blk_valid`` rule
+check-reset-bad      without the ring reset term of ``in_ready`` and
+                     ``trk_room`` the resets run fails on the formatter rule,
+                     and with a start that waits for a valid configuration the
+                     mbist run fails for want of REFUSED
+                     (tests/cases/reset_bad)
 check-mutants        each survivor of run 019's mutant draws that a run now
                      catches, applied by hand (tests/cases/mutants/NAME with a
                      plusargs file), fails that run with the expected message

@@ -13,7 +13,7 @@ TEST_VERILATOR = env -u LIBS verilator --binary --timing --timescale 1ns/1ps -Wn
 MUTANT_CASES = $(sort $(dir $(wildcard tests/cases/mutants/*/plusargs)))
 PROOF_CASES = $(sort $(dir $(wildcard tests/cases/mutants/*/proof.tcl)))
 
-.PHONY: check-part-ports check-dist-drain-bad check-mutants prove-mutants prove-mutants-bad
+.PHONY: check-part-ports check-dist-drain-bad check-reset-bad check-mutants prove-mutants prove-mutants-bad
 
 # copy of the RTL with one case's patch, and the bench built on it: the top's
 # with a checker bound into every partition, or the partition's own where the
@@ -63,6 +63,15 @@ check-part-ports: $(CELL_MODELS)
 check-dist-drain-bad: $(CELL_MODELS)
 	$(call patched_bench,tests/cases/dist_drain_bad,$(TESTS)/dist_drain_bad)
 	$(call failing_run,tests/cases/dist_drain_bad,$(TESTS)/dist_drain_bad)
+
+# each reset rule of the bench on a copy of the RTL that lacks its term
+RESET_BAD_CASES = $(sort $(dir $(wildcard tests/cases/reset_bad/*/plusargs)))
+
+check-reset-bad: $(foreach case,$(RESET_BAD_CASES),$(TESTS)/reset_bad/$(notdir $(case:/=))/run.log)
+
+$(TESTS)/reset_bad/%/run.log: FORCE $(CELL_MODELS)
+	$(call patched_bench,tests/cases/reset_bad/$*,$(TESTS)/reset_bad/$*)
+	$(call failing_run,tests/cases/reset_bad/$*,$(TESTS)/reset_bad/$*)
 
 # each caught survivor of the mutant draws, applied by hand, fails the bench run that catches it
 check-mutants: $(foreach case,$(MUTANT_CASES),$(TESTS)/mutants/$(notdir $(case:/=))/run.log)
