@@ -940,6 +940,9 @@ and the last flag of its block i
 empty, and high whenever it is empty
 ``part_idle`` low in every cycle of a search and in   Commit
 the cycle before one starts
+``trk_room`` low at every edge that follows, within   Clocks and resets,
+three clk edges, an edge at which ``ring_rst_n`` is   ``ring_rst_n``
+low
 ===================================================== ==========================
 
 The ready flop leaves the partition reset low, so ``blk_ready`` is low in

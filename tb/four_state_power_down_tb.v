@@ -328,6 +328,7 @@ module four_state_power_down_tb;
     $dumpfile(dump_file);
     $dumpvars(1, dut);
     $dumpvars(0, dut.u_reset_sync);
+    $dumpvars(0, dut.u_ring_reset_sync);
     $dumpvars(0, dut.u_dist);
     $dumpvars(0, dut.u_pwr);
     $dumpvars(0, dut.u_clamp0);
