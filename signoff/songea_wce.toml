@@ -73,7 +73,7 @@ reason = "levels of the configuration and status handshakes between ring_clk and
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "asynchronous assertion and synchronised release, one synchroniser for each clock"
+reason = "asynchronous assertion and synchronised release: rst_n into clk, ring_rst_n into ring_clk and into clk, where it holds off beats and starts"
 
 [[crossing]]
 scheme = "qualified"
