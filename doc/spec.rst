@@ -1064,11 +1064,13 @@ songea_wce 2   ``cw_track`` of partition 0     proof top_002      left: the proo
                                                                   loads it during its own reset,
                                                                   when the clamps hold it at 0, and
                                                                   no proof here covers that
-songea_wce 13  stage 1 of the configuration    none               left, since the first capture
-               request synchroniser not reset                     after a core reset can come a
-                                                                  clk cycle early while the power-up
-                                                                  still holds ``in_ready`` and
-                                                                  ``trk_room`` low
+songea_wce 13  stage 1 of the configuration    top bench, run     caught
+               request synchroniser not reset  resets
+songea_wce 95  ring's ``fresh`` cleared in     none               left, since the start then moves
+               every cycle after its reset                        to the first transfer only when it
+                                                                  is written in the first three
+                                                                  ring_clk cycles after the ring
+                                                                  reset, which no run does
 songea_wce 97  partition 0 never enters its    mbist run with     caught
                MBIST test                      SRAMs 0, 4, 7, 8
                                                and 10 faulty
