@@ -394,3 +394,30 @@ power-down simulation.
        ``part_idle`` being low in a search and in the cycle before it.
      - the partition port checker (tb/wce_part_watch.sv), which checks
        both rules and allows the one cycle
+   * - F20
+     - low
+     - The outline derivation rounded the rows up and took the partition
+       width from the area, so at a growth of 1.301 the die came out at
+       4.974:1 instead of 5:1 (769.176 x 154.630 um).
+     - The rows are rounded to the nearest pair and the width is taken
+       from the 5:1 die. The top sets the die width to five times its
+       height and widens its edge margins to fit, stopping if a margin
+       falls under 5.184 um.
+     - the floorplan stages' outline lines, run 021
+   * - F21
+     - medium
+     - An SRAM's clock pin joined the register leaf nearest to it, whose
+       buffer stood 50 um away, and the leaf's other clock pins slowed to
+       88.8 ps at TT (run 020, limit 60 ps).
+     - Each SRAM gets a buffer of its own beside the macro, fed from the
+       net above that leaf (flow/cts.tcl).
+     - sign-off clocks check of the partition, run 021
+   * - F22
+     - medium
+     - The flow's own timing read the partition's reset paths at +4.4 ps
+       where sign-off read -0.755 ps, and the top's routed paths within a
+       picosecond of sign-off, so a repair to zero slack leaves misses.
+     - The partition's repair at global route keeps 10 ps of setup margin,
+       the Vt swap stage swaps every path within 8 ps, and the top's repair
+       at global route keeps 10 ps.
+     - sign-off slack at both levels, run 021
