@@ -232,13 +232,15 @@ OWN_CHECKS = check-floorplan-final check-bumps check-clamps check-scan-shift che
 .PHONY: signoff signoff-part signoff-top check-floorplan-final check-floorplan-final-bad
 # sign-off builds its benches with make, which must not see the flow's
 # exported variables (LIBS holds Liberty files, which the linker then reads)
+# SIGNOFF_FLAGS=--record writes the figures of a closing run to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(foreach name,$(filter-out FLOW_HOME,$(FLOW_EXPORTS)),-u $(name)) signoff run
 signoff-part: part-final
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF_RUN) signoff/$(PART_TOP).toml --out $(BUILD)/signoff/$(PART_TOP) -j $(SIGNOFF_JOBS); \
+	$(SIGNOFF_RUN) signoff/$(PART_TOP).toml --out $(BUILD)/signoff/$(PART_TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	  echo $$? > $(BUILD)/signoff/$(PART_TOP).status
 signoff-top: top-final signoff-part
-	$(SIGNOFF_RUN) signoff/$(TOP_TOP).toml --out $(BUILD)/signoff/$(TOP_TOP) -j $(SIGNOFF_JOBS); \
+	$(SIGNOFF_RUN) signoff/$(TOP_TOP).toml --out $(BUILD)/signoff/$(TOP_TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	  echo $$? > $(BUILD)/signoff/$(TOP_TOP).status
 signoff: signoff-part signoff-top
 	@failed=""; \
