@@ -1,15 +1,10 @@
 source [file join [file dirname [info script]] load_corners.tcl]
 
-# extracted parasitics of the routed and filled database, read back for each
-# corner, since extraction in a session of two corners annotates only one.
-# Extraction drops the router's patches from the database in memory, so
-# this session only chooses the swaps, and flow/eco_apply.tcl makes them
-# on the database as it was
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(OUT)].spef
-write_spef $spef
+# Parasitics extracted in a session of their own (flow/extract.tcl), read
+# for each corner. This session only chooses the swaps, and
+# flow/eco_apply.tcl makes them on the database as routed.
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(SPEF)
 }
 set_propagated_clock [all_clocks]
 set hold_floor $::env(ECO_HOLD_FLOOR_PS)
@@ -42,10 +37,14 @@ proc slvt_cell {cell_name} {
 # flavours share their layout, so the routing stands as it is. A round that
 # takes hold at either corner below the floor is undone, and the stage stops.
 # Paths from scan_en and test_mode are passed over: the flow SDC leaves them
-# free, but every sign-off mode holds them constant.
+# free, but every sign-off mode holds them constant. Where hold already
+# stands under the floor, a round may not lower it further.
 report_slack "before"
 set total 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
+  # hold first, since a slack query after find_timing_paths leaves its
+  # paths pointing at freed data (signal 11)
+  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin]
   if {![llength $paths]} {
     break
@@ -68,18 +67,24 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       set old_cell [get_property $inst ref_name]
       set new_cell [slvt_cell $old_cell]
       if {$new_cell ne ""} {
-        dict set swaps $name [list $inst $old_cell]
-        replace_cell $inst $new_cell
+        dict set swaps $name [list $inst $old_cell $new_cell]
       }
     }
+  }
+
+  # swapped once every path is read, since a swap leaves the other paths
+  # of the round pointing at timing arcs that no longer exist
+  foreach {name swap} $swaps {
+    lassign $swap inst old_cell new_cell
+    replace_cell $inst $new_cell
   }
   if {![dict size $swaps]} {
     puts "round $round: no cell left to swap on [llength $paths] failing paths"
     break
   }
-  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < min($hold_floor, $hold_before)} {
     foreach {name swap} $swaps {
-      lassign $swap inst old_cell
+      lassign $swap inst old_cell new_cell
       replace_cell $inst [lindex [get_lib_cells */$old_cell] 0]
     }
     puts "round $round: [dict size $swaps] swaps undone, hold would fall below $hold_floor ps"
