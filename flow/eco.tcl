@@ -95,6 +95,47 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 }
 report_slack "after $total swaps"
 
+# Drivers of nets whose pins stand within the slew margin of the limit at
+# the slow corner get the SLVT flavour as well, since sign-off's extraction
+# read two pins of the partition 0.9 ps over 320 ps in run 021 where this
+# one read them under it. Undone if hold falls as above.
+set slew_limit [expr {320.0 - $::env(ECO_SLEW_MARGIN_PS)}]
+set_max_transition $slew_limit [current_design]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set swaps {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> pin_name]} {
+    continue
+  }
+  foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set name [get_full_name $inst]
+      set old_cell [get_property $inst ref_name]
+      set new_cell [slvt_cell $old_cell]
+      if {$new_cell ne "" && ![dict exists $swaps $name]} {
+        dict set swaps $name [list $inst $old_cell $new_cell]
+      }
+    }
+  }
+}
+foreach {name swap} $swaps {
+  lassign $swap inst old_cell new_cell
+  replace_cell $inst $new_cell
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < min($hold_floor, $hold_before)} {
+  foreach {name swap} $swaps {
+    lassign $swap inst old_cell new_cell
+    replace_cell $inst [lindex [get_lib_cells */$old_cell] 0]
+  }
+  puts "slew: [dict size $swaps] swaps undone, hold would fall below $hold_floor ps"
+} else {
+  puts "slew: [dict size $swaps] drivers swapped for pins over [format %.0f $slew_limit] ps"
+}
+
 # share of SLVT cells
 set count 0
 set slvt 0

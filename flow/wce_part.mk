@@ -47,3 +47,5 @@ ECO_HOLD_FLOOR_PS = 10
 # and swap on every path under this setup slack, since sign-off read
 # -0.755 ps in run 020 where this stage's own extraction read +4.4 ps
 ECO_SETUP_MARGIN_PS = 8
+# and on drivers of pins within this margin of the 320 ps slew limit
+ECO_SLEW_MARGIN_PS = 20
