@@ -1,0 +1,89 @@
+Run 021: the outline at exactly 5:1, repair margins and the reset changes
+========================================================================
+
+Both levels were built again from their floorplans at commit 9e2971a (the
+partition, with its Vt swap stage as at that commit) and commit 9e2971a
+with the top RTL of commit acb5e3b (ring reset held off the formatter
+port, review row F17, and the refused start, F18). The synthesized
+partition netlist of run 019 was kept. Threads: 10 for both levels
+(``make THREADS=10 part-final``, then ``make -j2 THREADS=10
+TOP_THREADS=10 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record signoff-top``).
+
+Partition
+---------
+
+Run 020's partition read 53.21% and its floorplan had rounded its rows
+up. Taken with run 020's growth (1.301), the same derivation gave a die of
+4.974:1. The rows are now rounded to the nearest pair and the width is
+taken from the 5:1 die, and the top widens its edge margins to meet it
+(review row F20)::
+
+   outline: cells 6731.9 um2, taps 68.1 um2, macros 1404.5 um2, core 180.036 x 104.760 um
+   outline: 54.24% at a growth of 1.301
+   outline: top die 770.450 x 154.090 um (118718.6 um2, 5.000 to 1), channel 10.044 um
+
+Each SRAM's clock pin now has a buffer of its own beside the macro, fed
+from the net above its nearest register leaf (review row F21)::
+
+   u_win_u_sram_even_u_macro_clock: BUFx8_ASAP7_75t_L from clknet_4_1__leaf_clk_regs, beside the leaf clknet_leaf_32_clk_regs
+   u_win.u_sram_even.u_macro/clk clock arrival 382 ps
+
+The repair at global route keeps 10 ps of setup margin and reached
++2.6 ps before legalization (+0.6 ps after). The Vt swap stage first undid
+its only round, since hold already stood at 8.5 ps under its 10 ps floor,
+and then crashed (signal 6 and 11) once the round's slack queries and
+swaps came between ``find_timing_paths`` and the paths' properties. With
+both fixed (commit 9e2971a) it swapped 77 cells::
+
+   before: setup wns -0.7 ps tns -0.7 ps (1 endpoints), hold wns 8.5 ps
+   round 1, 77 swaps: setup wns 10.4 ps tns 0.0 ps (0 endpoints), hold wns 8.5 ps
+
+================================ ============== ==============
+figure                           run 020        run 021
+================================ ============== ==============
+core (um)                        181.494 x      180.036 x
+                                 105.840        104.760
+routed cells (um2)               8,758.7        8,907.2
+growth from synthesis            1.301          1.323
+utilization, final database      53.21%         54.98%
+hold repair at the tree stage    7,834 buffers, +5.7% area (1)
+                                 +5.9% area
+detailed route                   63 min, 22 GB  56 min, 23.5 GB
+flow's final report, setup (ps)  +4.4           +10.5
+flow's final report, hold (ps)   +11.3          +8.5
+sign-off setup / hold (ps)       -0.755 / +14.8 +7.2 / +12.3
+clock pin slew at TT (ps)        88.8           30.7
+================================ ============== ==============
+
+(1) the resizer printed a count of one hold buffer for an area rise of
+5.7%, against 7,834 buffers and 5.9% in run 020.
+
+Sign-off of the partition (with the pending rows of run 020, two of which
+it then asked to remove)::
+
+   FAIL  electrical   11 of 13 items passed, 1002 s
+           fail slew/func/SS: 2 pins over; worst _92958_/A 0.3209 ns (at most 0.32), _93056_/A 0.3207 ns (at most 0.32)
+   FAIL  slack        36 of 37 items passed, 1007 s
+           fail pending/*: nothing fails under the pending row wce_part:slack: remove the row
+   FAIL  clocks       10 of 11 items passed, 1403 s
+           fail pending/*: nothing fails under the pending row wce_part:clocks: remove the row
+   SIGNOFF FAIL wce_part (not signed off): 24 passed; failed: slack, clocks, electrical
+
+Setup (+7.2 ps), hold (+12.3 ps) and the clock check (port registers
+within 40.9 ps, clock pin slew 30.7 ps at TT) pass, as do DRC, LVS,
+gatesim (24 of 24), equivalence, crossings, IR (0.32%) and mutants (90%
+and 85%). Power is 25.4 mW. The figures were recorded in runs/signoff.csv.
+Two AND3 inputs on one net (a BUFx2 driving 11 loads over 85 x 45 um)
+read 0.9 ps over the 320 ps slew limit at SS, which the flow's own
+extraction read under it. The Vt swap stage now also swaps the drivers of
+pins within 20 ps of the limit (commit f5a5a44), which on this database
+swaps four drivers, that one among them, but that stage was not taken
+through sign-off in this run, since its views differ from those the top
+was built on in the fourth decimal and the top would have had to be
+built again.
+
+The final partition reads 54.98% against the band of 53.5 to 54.5%.
+Its cells grew 1.323 times from synthesis, as in run 019 (1.322), where
+run 020 grew 1.301 times, and at 5:1 one pair of rows moves the
+utilization by half a point. This is the second derivation that misses
+the band, once on each side.
