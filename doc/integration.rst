@@ -314,6 +314,129 @@ driver must reset its lane buffers and credit state with ``rst_n``. After
 interface description gives the cycles of each.
 
 
+Pins and clock latency
+----------------------
+
+The top's signal pins lie on the north edge (the formatter's input, on M7,
+at the die's ends and over the three channels), on the south edge (lanes,
+credits and scan, on M5, below each partition and in the middle channel)
+and on the west edge of the strip (the ring node's pins with ring_clk and
+ring_rst_n, and the ring domain's scan chain, on M4). The table below is written by ``make
+integration-figures`` (scripts/pin_table.tcl) from the routed top of run
+021. Each region's first and last pin are named, and pin order within a
+region follows the port's bit order.
+
+.. list-table:: Signal ports of songea_wce by side, position in um along the edge (x on north and south, y on west and east)
+   :header-rows: 1
+
+   * - Side
+     - Region
+     - Layer
+     - Pins
+     - First
+     - Last
+     - Position
+   * - north
+     - west end
+     - M7
+     - 37
+     - ``in_data[0]``
+     - ``in_data[36]``
+     - 0.336 to 5.264
+   * - north
+     - channel east of u_part0
+     - M7
+     - 70
+     - ``in_data[37]``
+     - ``in_data[106]``
+     - 188.176 to 197.520
+   * - north
+     - channel east of u_part1
+     - M7
+     - 70
+     - ``in_data[107]``
+     - ``in_data[146]``
+     - 380.432 to 389.712
+   * - north
+     - channel east of u_part2
+     - M7
+     - 70
+     - ``in_data[147]``
+     - ``in_data[216]``
+     - 572.688 to 581.968
+   * - north
+     - east end
+     - M7
+     - 39
+     - ``in_data[217]``
+     - ``in_data[255]``
+     - 764.880 to 770.064
+   * - south
+     - u_part0
+     - M5
+     - 100
+     - ``out_data[0]``
+     - ``scan_out[9]``
+     - 6.444 to 168.252
+   * - south
+     - u_part1
+     - M5
+     - 100
+     - ``out_data[64]``
+     - ``scan_out[19]``
+     - 217.404 to 379.212
+   * - south
+     - channel east of u_part1
+     - M5
+     - 20
+     - ``scan_in[40]``
+     - ``scan_out[46]``
+     - 380.316 to 389.868
+   * - south
+     - u_part2
+     - M5
+     - 100
+     - ``out_data[128]``
+     - ``scan_out[29]``
+     - 390.924 to 552.732
+   * - south
+     - u_part3
+     - M5
+     - 100
+     - ``out_data[192]``
+     - ``scan_out[39]``
+     - 601.884 to 763.692
+   * - west
+     - strip
+     - M4
+     - 22
+     - ``ring_clk``
+     - ``scan_out[47]``
+     - 3.180 to 45.180
+   * - east
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+
+Clock insertion delay at the clock ports, read from the routed top of run
+021 with sign-off's parasitics of each corner and the partition's timing
+view of that corner, one corner a session (``make integration-figures``,
+from ``make top-clock-report``). Times are the latest rising arrival in
+ps, without derate. The partition's own insertion delay from its clock pin
+(284 ps at SS, sign-off of run 021) comes on top of the arrival at its pin.
+
+======== =================== ===================== ===================
+corner   clk, registers      clk, partition pins   ring_clk, registers
+======== =================== ===================== ===================
+SS       512.1 to 602.3      333.9 to 356.4        276.9 to 338.0
+TT       376.0 to 447.6      253.7 to 261.6        210.0 to 252.8
+FF       300.0 to 360.3      200.4 to 214.6        171.9 to 215.6
+======== =================== ===================== ===================
+
+
 Clocks and modes
 ----------------
 
@@ -450,8 +573,9 @@ the specification (Test).
 What was run
 ------------
 
-The figures in these notes come from run 019, in which ``make signoff``
-rebuilt both levels from a clean checkout, unless another run is named. The
+The figures in these notes come from run 021, in which both levels were
+built again from their floorplans at the 5:1 outline, unless another run
+is named. The last ``make signoff`` from a clean checkout was run 019. The
 timing of the power handshake is read from the RTL and was not measured.
 
 .. list-table::
@@ -462,45 +586,68 @@ timing of the power handshake is read from the RTL and was not measured.
      - run
      - result
    * - the bench's runs, among them the workload, MBIST with and without an
-       SRAM fault, power-down and resets
-     - 019
+       SRAM fault, power-down and resets (a ring reset in mid-traffic among
+       them)
+     - 021
      - pass on the RTL and on the final netlists of both levels, in
        sign-off
    * - coverage and mutants
-     - 019
+     - 021
      - lines and branches 100% at both levels, surviving mutants listed in
        signoff/pending
-   * - equivalence, crossings, electrical checks, DRC, LVS
-     - 019
+   * - equivalence, crossings, DRC, LVS
+     - 021
      - pass at both levels
+   * - electrical checks
+     - 021
+     - ``wce_part`` misses the slew limit on two pins by 0.9 ps,
+       ``songea_wce`` on seven pins by up to 28.8 ps, at SS
    * - setup and hold at SS and FF
-     - 019
-     - ``wce_part`` passes. ``songea_wce`` misses setup by 66.7 ps and hold
-       by 15.5 ps.
+     - 021
+     - ``wce_part`` passes (+7.2 ps, +12.3 ps). ``songea_wce`` meets setup
+       and misses hold by 8.1 ps on 22 endpoints (scan hops and scan inputs).
+   * - clock check (port registers, clock pin slew)
+     - 021
+     - pass at both levels
    * - four-state simulations of reset and power-down
-     - 019
+     - 021
      - pass, on the RTL
-   * - clamp structure
-     - 019
-     - pass on the final top netlist
-   * - UPF read against the final top netlist and its DEF
-     - 019
-     - pass (``make check-upf``, run after the sign-off run)
+   * - clamp structure, UPF against the final top netlist and its DEF
+     - 021
+     - pass (``make check-clamps``, ``make check-upf``)
    * - scan shift through all 48 chains
-     - 019
-     - pass on the final netlists, 861 shift cycles at 10 ns
+     - 021
+     - pass on the final netlists
+   * - static IR drop of both rails at 1.25 times the workload power
+     - 021
+     - VDD_SW 0.560%, VDD_AO 0.985%, VSS 1.299%, each within 3% and
+       within its shares (``make check-ir``)
    * - flat timing
-     - 019
-     - fail, with the top's setup and hold misses
-   * - partition at the outline of 54%
-     - 020
-     - 53.21% utilization, against 54% within half a point
+     - 021
+     - fail: setup -5.7 ps and hold -4.8 ps at FF on output ports
+   * - partition utilization
+     - 021
+     - 54.98%, against 54% within half a point
 
-Not run: the top at the outline of 54% (775.926 x 155.170 um), so the
-top's databases, views and IR results are still those of run 019
-(781.164 x 156.790 um), and the routed repair stage of the top, which was
-stopped in its first detailed route pass. No test patterns beyond the scan
-shift were run, and the four-state simulations did not run on the netlists.
+Not run: the routed repair stage of the top, whose detailed route reworks
+the whole top, and the Vt swap stage's slew step (commit f5a5a44) through
+sign-off. No test patterns beyond the scan shift were run, and the
+four-state simulations did not run on the netlists.
+
+Static IR drop of the top by rail, run 021 (``make check-ir``, then ``make
+ir-images``), with the partition's own drop added for VDD_SW and VSS:
+
+======== ========== ============= ================= ==========================
+rail     top (mV)   partition     total             worst place in the top
+                    (mV)
+======== ========== ============= ================= ==========================
+VDD_AO   6.892      none          6.892 (0.985%)    the strip at the first
+                                                    channel (x 191 um)
+VDD_SW   1.274      2.649         3.923 (0.560%)    straps over u_part3's east
+                                                    end (x 759 um)
+VSS      6.258      2.837         9.095 (1.299%)    the strip below u_part3
+                                                    (x 602 um)
+======== ========== ============= ================= ==========================
 
 Since fakeram_256x64 has a typical view only, these figures are estimates:
 the timing of every SRAM path at both corners (derated by 10% from the
@@ -520,21 +667,24 @@ State of delivery
    * - item
      - state
    * - RTL, testbench, constraints, flow
-     - complete at both levels, built to GDS from a clean checkout by
-       ``make signoff`` (run 019, commit 8ac62d7)
+     - complete at both levels, built to GDS by make (run 021, commit
+       9e2971a). The last ``make signoff`` from a clean checkout was run 019
+       (commit 8ac62d7).
    * - UPF
      - rtl/songea_wce.upf, which ``make check-upf`` passes on the final top
-       netlist of run 019
+       netlist of run 021
    * - bump map
-     - flow/bumps.csv, the map of the outline at 54% (775.926 x 155.170 um),
-       held to the grid and rail rules by ``make check-bumps``. The top has
-       not yet been built at this outline.
+     - flow/bumps.csv, the map of the 770.450 x 154.090 um die, held to
+       the grid and rail rules by ``make check-bumps``
    * - views, routed databases, IR results
-     - built by ``make handoff`` from the databases of run 019
+     - built by ``make handoff`` (tried on the databases of run 019, not
+       yet run on those of run 021). The IR results of run 021 are given
+       above.
    * - sign-off
-     - ``wce_part`` passes. ``songea_wce`` misses setup and hold, the skew
-       of its port registers and its clock pin slew, and flat timing reads
-       the same setup and hold misses, as listed in signoff/pending.
+     - not signed off. ``wce_part`` misses the slew limit on two pins and
+       its utilization band. ``songea_wce`` misses hold and the slew limit,
+       and flat timing misses setup and hold on port paths, as listed in
+       signoff/pending.
    * - specification
-     - rows F12 and F14 of the design review (doc/design_review.rst) are
-       open
+     - review rows F1 to F22 (doc/design_review.rst) give each fault with
+       its fix and its test or run

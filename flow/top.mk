@@ -168,8 +168,9 @@ $(T)/reports/pin_table.rst: $(T)/6_final.odb scripts/pin_table.tcl
 $(T)/reports/clock_latency.txt: $(foreach corner,slow typical fast,$(T)/reports/clock_groups_$(corner).txt)
 	@$(foreach corner,slow typical fast,grep -q '^latency ring_clk' $(T)/reports/clock_groups_$(corner).txt \
 	  || { echo "FAIL integration-figures: no latency in $(T)/reports/clock_groups_$(corner).txt"; exit 1; };)
-	@$(foreach corner,slow typical fast,\
-	  sed -n 's/^latency /$(corner) ($(CLOCK_SPEF_$(corner)) parasitics) /p' $(T)/reports/clock_groups_$(corner).txt;) > $@
+	@{ $(foreach corner,slow typical fast,\
+	  sed -n 's/^latency /$(corner) ($(CLOCK_SPEF_$(corner)) parasitics) /p' $(T)/reports/clock_groups_$(corner).txt;) } > $@
+	@[ -s $@ ] || { echo "FAIL integration-figures: $@ is empty"; exit 1; }
 	@cat $@
 
 integration-figures: $(T)/reports/pin_table.rst $(T)/reports/clock_latency.txt

@@ -87,3 +87,48 @@ Its cells grew 1.323 times from synthesis, as in run 019 (1.322), where
 run 020 grew 1.301 times, and at 5:1 one pair of rows moves the
 utilization by half a point. This is the second derivation that misses
 the band, once on each side.
+
+Top
+---
+
+The top floorplan sets the die to five times its height and centres the
+partitions::
+
+   outline: die 770.450 x 154.090 um, partition 182.196 x 106.920 um, channel 10.044 um, strip 46.170 um
+
+The bump map was generated again for this die (72 bumps: VDD_AO 9,
+VDD_SW 25, VSS 38), and check-bumps passes. The top RTL holds
+``in_ready`` and ``trk_room`` low while the ring node is in reset (review
+row F17) and refuses a start carried by the first configuration update
+after a core reset (F18). The top's mutants after that change (commit
+d8a4533) read 96.7% and 85%, and survivor 13 is now caught by the resets
+run.
+
+The repair at global route now keeps 10 ps of setup margin with every
+placed cell held, where run 020 left setup to the routed repair. On run
+020's tree database it took setup from -28.7 to +11.6 ps in under five
+minutes with 182 resized cells. In this run::
+
+   5_1_grt: worst slack max -33.01 before, +14.99 after (112 resized, 109 of them Vt swaps), hold -4.80
+   5_3_repair: routed: setup wns -2.1 ps tns -2.1 ps (1 endpoints), hold wns -8.1 ps (10 endpoints)
+   5_3_repair: repair left out (REPAIR=0)
+   5_5_eco: round 1, 44 swaps: setup wns 30.2 ps tns 0.0 ps (0 endpoints), hold wns -8.1 ps
+
+============================ ============== ==============
+figure                       run 020        run 021
+============================ ============== ==============
+hold buffers, tree stage     5,869          5,937
+clock delay buffers          796 BUFx2, 5   674 BUFx2, 4
+                             BUFx4f common  BUFx4f common
+tree stage setup / hold (ps) +2.9 / +14.2   +1.5 / +11.3
+global route setup / hold    -28.7 / -6.3   +15.0 / -4.8
+(ps), after repair
+global route overflow        0              0
+detailed route               91 min, 16.7   98 min, 21.7
+                             GB             GB
+routed setup, flow SDC (ps)  -22.8          -2.1, +30.2
+                                            after Vt swaps
+sign-off setup (ps)          -22.8          met
+sign-off hold (ps)           +2.6           -8.1 (22
+                                            endpoints)
+============================ ============== ==============

@@ -297,7 +297,8 @@ def check_states(model, scope):
 
 
 def read_supplies(path):
-    """Supply pins and the connections of each special net of a DEF."""
+    """Supply pins and the connections of each special net of a DEF, from
+    SPECIALNETS and from the same nets under NETS."""
     def unescape(text):
         return re.sub(r"\\(.)", r"\1", text)
 
@@ -313,11 +314,14 @@ def read_supplies(path):
                     section = "pins"
                 elif text.startswith("SPECIALNETS "):
                     section = "special"
+                elif text.startswith("NETS ") and nets:
+                    section = "nets"
                 continue
-            if text in ("END PINS", "END SPECIALNETS"):
-                if section == "special":
+            if text in ("END PINS", "END SPECIALNETS", "END NETS"):
+                if section == "nets":
                     break
                 section = None
+                current = None
                 continue
             if section == "pins":
                 match = re.match(r"- (\S+) \+ NET (\S+) .*\+ USE (POWER|GROUND)", text)
@@ -326,6 +330,11 @@ def read_supplies(path):
                 continue
             if text.startswith("- "):
                 name = unescape(text.split()[1])
+                # a supply net's cells joined outside the grid's rules are
+                # listed under NETS, as regular connections of that net
+                if section == "nets" and name not in nets:
+                    current = None
+                    continue
                 current = nets.setdefault(name, {"cells": {}, "all": set()})
                 text = text[2 + len(text.split()[1]):]
             if current is None:
