@@ -22,6 +22,11 @@ TOP_TREE_HOLD_MARGIN_PS = 20
 # Setup margin of the repair at global route. Routed setup read 5.9 ps
 # better than at global route in run 020 and equalled sign-off's
 TOP_GRT_SETUP_MARGIN_PS = 10
+# and hold and slew margins there. Sign-off read hold 8.1 ps under zero on
+# 22 scan endpoints and slew 29 ps over on seven pins in run 021, where
+# routing took 3.3 ps of hold from global route
+TOP_GRT_HOLD_MARGIN_PS = 10
+TOP_GRT_SLEW_MARGIN_PERCENT = 10
 # 0 passes the routed database through the repair stage unchanged. Off by
 # default, since its detailed route worked through the whole top in run 020
 # (stopped after 40 minutes), so setup is repaired with a margin at global
@@ -64,7 +69,7 @@ $(T)/$(1).odb: $(T)/keys/$(1) $(FAST_COMB_LIBS)
 endef
 
 $(eval $(call top_stage_corners,4_cts,top_cts,$(T)/3_4_scan_stitch.odb,SRAM_MASTER=$(SRAM) PART_MASTER=$(PART_TOP) HOLD_MARGIN_PS=$(TOP_TREE_HOLD_MARGIN_PS)))
-$(eval $(call top_stage_corners,5_1_grt,top_global_route,$(T)/4_cts.odb,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PART_MASTER=$(PART_TOP) SETUP_MARGIN_PS=$(TOP_GRT_SETUP_MARGIN_PS)))
+$(eval $(call top_stage_corners,5_1_grt,top_global_route,$(T)/4_cts.odb,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PART_MASTER=$(PART_TOP) SETUP_MARGIN_PS=$(TOP_GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(TOP_GRT_HOLD_MARGIN_PS) SLEW_MARGIN_PERCENT=$(TOP_GRT_SLEW_MARGIN_PERCENT)))
 $(eval $(call top_stage_corners,5_2_route,detail_route,$(T)/5_1_grt.odb,CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER)))
 # setup and hold repair on the routed database before fill, rerouting only
 # the nets that it changed, with parasitics extracted in a session ahead of

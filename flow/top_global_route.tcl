@@ -61,14 +61,15 @@ global_route -congestion_iterations 50 -resistance_aware \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
 set_propagated_clock [all_clocks]
 
-# Slew and setup repair with global route parasitics, every placed cell
-# held where it is, so that the legaliser moves only the new buffers and any
-# resized cell and no other net is rerouted. Let free on the same placement,
-# it moved other cells as well, and after the incremental route setup read
-# -70.9 ps instead of -24.4 and hold -38.7 ps instead of -0.2. Setup is
-# repaired with a margin here, since the routed repair reroutes the whole
-# top. Hold repair here took over 15 minutes for 189 endpoints, legalising
-# and rerouting after every few buffers, and is left to the tree stage.
+# Slew, setup and hold repair with global route parasitics, every placed
+# cell held where it is, so that the legaliser moves only the new buffers
+# and any resized cell and no other net is rerouted. Let free on the same
+# placement, it moved other cells as well, and after the incremental route
+# setup read -70.9 ps instead of -24.4 and hold -38.7 ps instead of -0.2.
+# Each is repaired with a margin here, since the routed repair reroutes
+# the whole top. In run 021 routing took 3.3 ps of hold and sign-off read
+# seven pins up to 29 ps over the slew limit, which the slew margin keeps
+# off; the hold repair had 22 endpoints left by the tree stage.
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -77,10 +78,12 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PERCENT)
 report_worst_slack -max
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_gate_cloning \
   -phases {WNS_PATH WNS_CONE LAST_GASP}
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 foreach pair $held {
   lassign $pair inst master
   if {[[$inst getMaster] getName] ne $master} {
