@@ -1,11 +1,10 @@
 Run 021: the outline at exactly 5:1, repair margins and the reset changes
 ========================================================================
 
-Both levels were built again from their floorplans at commit 9e2971a (the
-partition, with its Vt swap stage as at that commit) and commit 9e2971a
-with the top RTL of commit acb5e3b (ring reset held off the formatter
-port, review row F17, and the refused start, F18). The synthesized
-partition netlist of run 019 was kept. Threads: 10 for both levels
+Both levels were built again from their floorplans with the flow of
+commit 9e2971a, which holds the top RTL changes of commit acb5e3b (the
+ring reset held off the formatter port, review row F17, and the refused
+start, F18). The synthesized partition netlist of run 019 was kept. Threads: 10 for both levels
 (``make THREADS=10 part-final``, then ``make -j2 THREADS=10
 TOP_THREADS=10 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record signoff-top``).
 
@@ -132,3 +131,67 @@ sign-off setup (ps)          -22.8          met
 sign-off hold (ps)           +2.6           -8.1 (22
                                             endpoints)
 ============================ ============== ==============
+
+Sign-off of the top (``SIGNOFF_FLAGS=--record``), with the pending rows
+of run 020::
+
+   FAIL  electrical   16 of 19 items passed, 501 s
+           fail slew/func/SS: 7 pins over; worst place5732/A 0.3488 ns (at most 0.32), u_dist.part[2].entries[441]_reg/D 0.3431 ns (at most 0.32)
+   OPEN  slack        54 of 63 items passed, 506 s
+           fail hold/func/SS: -0.008066 ns (at least 0), u_dist.part[2].entries[159]_reg/QN to u_dist.part[0].entries[466]_reg/SI; 2 of 11458 endpoints miss
+           fail hold/func/FF: -0.007906 ns (at least 0), scan_in[21] to u_part2/scan_in[1]; 20 of 11458 endpoints miss
+   PASS  clocks       24 of 24 items passed, 1120 s
+   PASS  drc          3 of 3 items passed, 5359 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail wce_part: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL songea_wce (not signed off): 26 passed; failed: electrical, levels, record; open: slack
+
+Setup is met in every mode at every corner (+34.3 ps, out_credit[3] to
+its credit register), against -22.8 ps in run 020. The clock check
+passes (port registers within 48.3 ps of their mean at SS, clock pin
+slew 36.1 ps at TT, insertion 515 ps). DRC, LVS, gatesim (24 of 24),
+equivalence, crossings, IR (1.24% at workload power), the bench and the
+mutants (96.7% and 85%) pass, and the die-area goal is met. Power is
+27.5 mW. The record wrote the top's figures to runs/signoff.csv for the
+first time. Hold misses by 8.1 ps on 22 endpoints, all of them scan:
+two hops between the distribution's entry registers at SS, and at FF the
+paths from scan inputs through one input buffer to a partition's scan
+input, whose view asks 93.6 ps of hold. Seven pins exceed the slew limit
+by up to 28.8 ps at SS. The routed repair stage would take both, but its
+detailed route reworks the whole top, so the next run takes them at
+global route with margins (commit 859a49c). On a tree database of the
+same flow that stage reads setup +10.2 ps and hold +9.5 ps after 22 hold
+buffers and 36 slew buffers, in seven minutes, where it read hold -2.2 ps
+without them.
+
+The levels check failed because the partition's GDS had been streamed
+again after the partition's sign-off run, when its Vt swap stage was
+rebuilt with the slew step and then rebuilt again by the flow of commit
+9e2971a. While the top's sign-off ran, a second make on the same build
+folder rebuilt the partition's Vt swap stage with the slew step and the
+top's placement, tree and global route stages, so the partition's slow
+and fast views read by the later part of the top's sign-off, and the
+partition's netlist and parasitics read by flat timing, are those of the
+slew step (four drivers in SLVT, views different in the fourth decimal).
+The top's routed and final databases are those of this run.
+
+Own checks on these databases: scan shift, both four-state simulations,
+clamps, bumps, SLVT (11.03%), IR (VDD_SW 0.560%, VDD_AO 0.985%, VSS
+1.299% at 1.25 times the workload power) and the UPF pass. The UPF check
+first failed seven repair buffers whose VDD the DEF lists under NETS
+rather than SPECIALNETS; it now reads both. Flat timing fails (1 of 6
+sessions pass): setup -5.7 ps on out_credit[3], which sign-off reads at
++34.3 ps, and hold -4.8 ps at FF on 109 output paths of the lane
+registers. The floorplan check fails on the utilization (54.98%).
+
+The IR pictures of the top by rail are in runs/images (021_ir_VDD_AO.png,
+021_ir_VDD_SW.png, 021_ir_VSS.png). Worst drops (``make ir-images``)::
+
+   VDD_AO  6.892 mV (0.985%) at x 191.3 um, y 35.9 um, clock_partition_54, the strip at the first channel
+   VDD_SW  1.274 mV (0.182%) at x 759.2 um, y 147.7 um, ir_tile_679, over u_part3's east end
+   VSS     6.258 mV (0.894%) at x 601.7 um, y 34.0 um, a clock buffer in the strip below u_part3
+
+Open after this run: the top's hold and slew by the repair at global
+route; the partition's slew step through sign-off; the utilization band
+by a third derivation; flat timing on port paths; a whole ``make
+signoff`` from a clean checkout.

@@ -44,6 +44,10 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
                     (SIGNOFF FAIL)
 020    songea_wce   planned tree, no routed  -22.8 (7) -0.19     +2.6   0         0 (8) 120,400 (die)
                     repair, timing sign-off
+021    wce_part     5:1 outline, repair      +7.2 (7)  0          +12.3  0         0     19,480 (die)
+                    margins (SIGNOFF FAIL)
+021    songea_wce   repair at global route,  +34.3 (7) 0          -8.1   0         0     118,719 (die)
+                    sign-off (SIGNOFF FAIL)
 ====== ============ ======================== ========= ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.
@@ -56,7 +60,8 @@ Hold, overflow and DRC are not measured before the clock tree and routing.
 (6) extracted parasitics and the flow SDC, from the Vt swap stage; no
     sign-off run. Global route read -38.3 ps and +2.0 ps.
 (7) sign-off's figures at SS and FF; TNS over the failing setup
-    endpoints (43 in run 018, 63 in run 019, 17 in run 020).
+    endpoints (43 in run 018, 63 in run 019, 17 in run 020, none in run
+    021).
 (8) the detailed router's own count; sign-off's DRC was not run on the
     top of run 020.
 Each run has its record in this folder.

@@ -22,6 +22,7 @@ the slew limit on two pins (0.9 ps) and, at 54.98%, the utilization band.
 The top meets setup in every mode at every corner for the first time and
 passes the clock check, and misses hold by 8.1 ps on 22 scan endpoints
 and the slew limit on seven pins, with the routed repair stage left out.
+DRC, LVS, gatesim, equivalence, crossings and IR pass at both levels.
 Run 019 (commit 8ac62d7) was the last whole `make signoff` from a clean
 checkout. RTL freeze is declared at commit 8561dcd: an RTL change after it
 needs a reason from a report, a review or a failing test, written in its
@@ -34,7 +35,7 @@ another run is named.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +7.2 ps; top met in every mode | run 021 sign-off |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +7.2 ps; top +34.3 ps | run 021 sign-off |
 | hold at FF and SS | >= 0 | partition +12.3 ps; top -8.1 ps (22 scan endpoints) | run 021 sign-off |
 | throughput, 32 tracks | >= 5,400 Mb/s | 5,442.2 Mb/s | bench, workload run |
 | track interval | <= 320 cycles | 320 cycles | bench, workload run |
@@ -50,9 +51,9 @@ another run is named.
 | scan shift | every chain shifts | all 48 chains shift on the final netlists | run 021 |
 | static IR drop, both levels | 3% at 1.25 x workload power | VDD_SW 0.560%, VDD_AO 0.985%, VSS 1.299% (top and partition shares within 2.25% and 0.75%) | run 021 |
 | slew, capacitance, fanout | library limits | partition 2 pins 0.9 ps over 320 ps; top 7 pins up to 348.8 ps, at SS | run 021 sign-off |
-| DRC, LVS | clean | see the run record | run 021 sign-off |
-| clock skew at port registers | 5% of the period (58.8 ps) | partition 40.9 ps; top within the limit | run 021 sign-off |
-| clock pin slew at TT | 60 ps | partition 30.7 ps; top within the limit | run 021 sign-off |
+| DRC, LVS | clean | both levels pass sign-off's DRC and LVS | run 021 sign-off |
+| clock skew at port registers | 5% of the period (58.8 ps) | partition 40.9 ps; top 48.3 ps, none over | run 021 sign-off |
+| clock pin slew at TT | 60 ps | partition 30.7 ps; top 36.1 ps | run 021 sign-off |
 | four-state simulations | no unknown after reset or past a clamp | pass on the RTL | run 021 |
 | clamp structure, UPF | every partition output clamped | pass on the final top netlist | run 021 |
 | flat timing | agrees with sign-off | setup -5.7 ps, hold -4.8 ps at FF on port paths | run 021 |
@@ -78,9 +79,10 @@ stage would take but whose detailed route reworks the whole top; the
 partition's slew on two pins (0.9 ps), whose fix in the Vt swap stage is
 committed but not yet through sign-off; the partition's utilization
 (54.98% against 54% within half a point, missed on each side by two
-derivations); flat timing on port paths; the top's row in
-runs/signoff.csv; the surviving mutants, each with its reason. Release
-1.0 waits for a closing `make signoff`.
+derivations); flat timing on port paths; the top's levels check, which
+found the partition's GDS streamed again after its sign-off run; the
+surviving mutants, each with its reason. Release 1.0 waits for a closing
+`make signoff`.
 
 ## Use
 
