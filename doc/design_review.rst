@@ -421,3 +421,24 @@ power-down simulation.
        the Vt swap stage swaps every path within 8 ps, and the top's repair
        at global route keeps 10 ps.
      - sign-off slack at both levels, run 021
+   * - F23
+     - medium
+     - The Vt swap stage undid every round while hold already stood under
+       its floor (8.5 ps against 10 ps on the partition of run 021), and
+       its walk over many paths crashed (signal 6 and 11) when a swap or a
+       slack query came between find_timing_paths and the paths'
+       properties.
+     - A round is undone only if it lowers hold under the floor or under
+       its value before the round. Swaps are made once the round's paths
+       are read, hold is read before the paths, and extraction runs in a
+       session of its own.
+     - the Vt swap stage of run 021 (77 swaps, setup -0.7 to +10.4 ps)
+   * - F24
+     - medium
+     - With the routed repair off, the top's hold at scan inputs into the
+       partitions and between entry registers (-8.1 ps on 22 endpoints)
+       and seven slews at SS (up to 348.8 ps) reached sign-off, since the
+       global route stage repaired setup alone.
+     - The global route stage repairs hold with a 10 ps margin and slew
+       with a 10% margin as well, cells held in place.
+     - a trial at global route (hold +9.5 ps); the top's next run
