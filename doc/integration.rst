@@ -686,5 +686,5 @@ State of delivery
        and flat timing misses setup and hold on port paths, as listed in
        signoff/pending.
    * - specification
-     - review rows F1 to F22 (doc/design_review.rst) give each fault with
+     - review rows F1 to F24 (doc/design_review.rst) give each fault with
        its fix and its test or run
