@@ -20,10 +20,10 @@ foreach inst [$block getInsts] {
 
 # core = (growth x synthesized cell area + taps + srams) / 0.54, where 54% is
 # the utilization target of the final database; the growth for scan, the
-# clock tree, repair and hold buffers is the routed partition's of run 020
-# (8,758.7 um2 of cells from 6,731.9 um2 synthesized) at the outline of
-# this derivation with run 019's growth
-set growth 1.301
+# clock tree, repair and hold buffers is the mean of the routed partitions
+# of runs 019 to 021 (1.322, 1.301, 1.323 from 6,731.9 um2 synthesized),
+# whose spread of 1.6% then moves the final figure by less than half a point
+set growth 1.316
 set utilization 0.54
 set row_height 0.270
 set site_width 0.054
