@@ -140,12 +140,12 @@ $(eval $(call stage_corners,$(P),5_3_fill,fill,$(P)/5_2_route.odb,$(PART_TOP),$(
 # stage and this stage
 define eco_stage
 $(1)/keys/$(7): $(1)/$(6).odb flow/extract.tcl flow/eco.tcl flow/eco_apply.tcl flow/load_corners.tcl flow/legalize.tcl $(4) FORCE
-	$$(call key,$(1)/$(6).odb flow/extract.tcl flow/eco.tcl flow/eco_apply.tcl flow/load_corners.tcl flow/legalize.tcl $(4),$$(SETTINGS) ECO_HOLD_FLOOR_PS=$$(ECO_HOLD_FLOOR_PS) ECO_SETUP_MARGIN_PS=$$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PS=$$(ECO_SLEW_MARGIN_PS))
+	$$(call key,$(1)/$(6).odb flow/extract.tcl flow/eco.tcl flow/eco_apply.tcl flow/load_corners.tcl flow/legalize.tcl $(4),$$(SETTINGS) ECO_HOLD_FLOOR_PS=$$(ECO_HOLD_FLOOR_PS) ECO_SETUP_MARGIN_PS=$$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PS=$$(ECO_SLEW_MARGIN_PS) ECO_HOLD_MARGIN_PS=$$(ECO_HOLD_MARGIN_PS))
 $(1)/$(7).odb: $(1)/keys/$(7) $(FAST_COMB_LIBS)
 	IN=$(1)/$(6).odb OUT=$(1)/$(7).spef \
 	openroad -no_init -no_splash -threads $$(THREADS) -exit -log $(1)/logs/$(7)_extract.log flow/extract.tcl > /dev/null
 	IN=$(1)/$(6).odb SPEF=$(1)/$(7).spef OUT=$(1)/$(7).swaps TOP=$(2) SDC=$(3) CLOCK_TREE_BUILT=1 \
-	ECO_HOLD_FLOOR_PS=$$(ECO_HOLD_FLOOR_PS) ECO_SETUP_MARGIN_PS=$$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PS=$$(ECO_SLEW_MARGIN_PS) $(5) \
+	ECO_HOLD_FLOOR_PS=$$(ECO_HOLD_FLOOR_PS) ECO_SETUP_MARGIN_PS=$$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PS=$$(ECO_SLEW_MARGIN_PS) ECO_HOLD_MARGIN_PS=$$(ECO_HOLD_MARGIN_PS) $(5) \
 	openroad -no_init -no_splash -threads $$(THREADS) -exit -log $(1)/logs/$(7).log flow/eco.tcl > /dev/null
 	IN=$(1)/$(6).odb SWAPS=$(1)/$(7).swaps OUT=$$@ \
 	openroad -no_init -no_splash -threads $$(THREADS) -exit -log $(1)/logs/$(7)_apply.log flow/eco_apply.tcl > /dev/null

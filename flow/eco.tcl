@@ -8,6 +8,7 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 set hold_floor $::env(ECO_HOLD_FLOOR_PS)
+set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set max_rounds 12
 
@@ -39,6 +40,11 @@ proc slvt_cell {cell_name} {
 # Paths from scan_en and test_mode are passed over: the flow SDC leaves them
 # free, but every sign-off mode holds them constant. Where hold already
 # stands under the floor, a round may not lower it further.
+set masters {}
+foreach inst [get_cells *] {
+  dict set masters [get_full_name $inst] [get_property $inst ref_name]
+}
+
 report_slack "before"
 set total 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
@@ -136,6 +142,92 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < min($hold_floor, $hold_befor
   puts "slew: [dict size $swaps] drivers swapped for pins over [format %.0f $slew_limit] ps"
 }
 
+# Cells on hold paths under the hold margin take the next slower flavour
+# (SLVT to LVT, LVT to RVT), where their setup slack allows, round by
+# round. Sign-off read hold 8.1 ps under zero on scan hops of the top in
+# run 021, which the routed database can gain this way without a reroute.
+# A round that takes setup below its margin, or below where it stood, is
+# undone and the step stops.
+proc slower_cell {cell_name} {
+  if {[regsub {_SL$} $cell_name {_L} slower_name] || [regsub {_L$} $cell_name {_R} slower_name]} {
+    set cells [get_lib_cells -quiet */$slower_name]
+    if {[llength $cells] && ![get_property [lindex $cells 0] dont_use]} {
+      return [lindex $cells 0]
+    }
+  }
+  return ""
+}
+set hold_total 0
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set paths [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin]
+  if {![llength $paths]} {
+    break
+  }
+  # names only, since the slack queries below free the paths' data
+  set candidates {}
+  foreach path $paths {
+    # the launching register is left as it is
+    set start [get_property $path startpoint]
+    set launch ""
+    if {![get_property $start is_port]} {
+      set launch [get_full_name [get_cells -of_objects $start]]
+    }
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {[get_full_name [get_cells -of_objects $pin]] ne $launch} {
+        lappend candidates [get_full_name $pin]
+      }
+    }
+  }
+  unset paths
+  set swaps {}
+  set tight 0
+  foreach pin_name [lsort -unique $candidates] {
+    set pin [get_pins $pin_name]
+    set inst [get_cells -of_objects $pin]
+    set name [get_full_name $inst]
+    if {[dict exists $swaps $name]} {
+      continue
+    }
+    set setup_slack [sta::time_sta_ui [get_property $pin slack_max]]
+    if {$setup_slack < 2 * $setup_margin} {
+      incr tight
+      continue
+    }
+    set old_cell [get_property $inst ref_name]
+    set new_cell [slower_cell $old_cell]
+    if {$new_cell ne ""} {
+      dict set swaps $name [list $inst $old_cell $new_cell]
+    }
+  }
+  if {![dict size $swaps]} {
+    puts "hold round $round: no cell left to swap on [llength [lsort -unique $candidates]] output pins of the hold paths under $hold_margin ps ($tight without the setup slack)"
+    break
+  }
+  foreach {name swap} $swaps {
+    lassign $swap inst old_cell new_cell
+    replace_cell $inst $new_cell
+  }
+  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$setup_after < min($setup_margin, $setup_before) || $hold_after < $hold_before} {
+    foreach {name swap} $swaps {
+      lassign $swap inst old_cell new_cell
+      replace_cell $inst [lindex [get_lib_cells */$old_cell] 0]
+    }
+    puts "hold round $round: [dict size $swaps] swaps undone, setup [format %.1f $setup_after] ps, hold [format %.1f $hold_after] ps"
+    break
+  }
+  incr hold_total [dict size $swaps]
+  report_slack "hold round $round, [dict size $swaps] swaps ($tight cells without the setup slack)"
+}
+report_slack "after $hold_total swaps to slower cells"
+
 # share of SLVT cells
 set count 0
 set slvt 0
@@ -151,10 +243,11 @@ foreach inst [get_cells *] {
 }
 puts [format "slvt cells %d of %d (%.1f%%)" $slvt $count [expr {100.0 * $slvt / max($count, 1)}]]
 
+# every cell whose master changed
 set file [open $::env(OUT) w]
 foreach inst [get_cells *] {
   set cell [get_property $inst ref_name]
-  if {[string match *_SL $cell]} {
+  if {$cell ne [dict get $masters [get_full_name $inst]]} {
     puts $file "[[sta::sta_to_db_inst $inst] getName] $cell"
   }
 }

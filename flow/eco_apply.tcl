@@ -1,4 +1,4 @@
-# the cells that flow/eco.tcl chose take their SLVT masters; the layouts
+# the cells that flow/eco.tcl chose take their new flavours; the layouts
 # match, so the wires stay as they are
 read_db $::env(IN)
 set block [ord::get_db_block]
@@ -17,5 +17,5 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-puts "$swaps cells swapped to SLVT"
+puts "$swaps cells swapped"
 write_db $::env(OUT)

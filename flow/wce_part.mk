@@ -49,3 +49,5 @@ ECO_HOLD_FLOOR_PS = 10
 ECO_SETUP_MARGIN_PS = 8
 # and on drivers of pins within this margin of the 320 ps slew limit
 ECO_SLEW_MARGIN_PS = 20
+# Hold paths under this slack take slower flavours where setup allows
+ECO_HOLD_MARGIN_PS = 5
