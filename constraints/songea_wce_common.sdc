@@ -19,8 +19,16 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+# Flat timing of the whole hierarchy gives the registers that the top alone
+# picks, since the partitions' own registers would move the mean that the
+# port budgets count from.
+if {[info exists ::port_reference]} {
+  set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+  set ring [list -clock ring_clk -reference_pin [get_pins [dict get $::port_reference ring_clk]]]
+} else {
+  set core [at_mean_arrival clk]
+  set ring [at_mean_arrival ring_clk]
+}
 
 # formatter
 set formatter_in [get_ports {in_valid in_data[*] in_track[*] in_lane_valid[*] in_last[*]}]

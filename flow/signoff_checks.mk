@@ -78,19 +78,32 @@ FLAT_LIBS_slow = $(LIBS)
 FLAT_LIBS_fast = $(FAST_LIBS)
 FLAT_DIR = $(CHECKS)/flat_timing
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt))
-FLAT_INPUTS = $(CHECK_PART).v $(CHECK_TOP).v $(CHECK_PART).spef $(CHECK_TOP).spef
+FLAT_INPUTS = $(CHECK_PART).v $(CHECK_TOP).v $(CHECK_PART).spef $(CHECK_TOP).spef \
+  $(if $(STANDIN),,$(foreach corner,$(FLAT_CORNERS),$(P)/$(PART_TOP)_$(corner).lib))
 FLAT_TIMING = PART=$(PART_TOP) TOP=$(TOP_TOP) COPIES=$(PART_COPIES) CLOCKS=$(CHECK_CLOCKS) \
   PART_NETLIST=$(CHECK_PART).v TOP_NETLIST=$(CHECK_TOP).v PART_SPEF=$(CHECK_PART).spef TOP_SPEF=$(CHECK_TOP).spef \
   timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads 1 -exit
 
+# The port budgets count from the register nearest the mean arrival of the
+# top's own registers, as sign-off reads it with the partition's views, so a
+# session of the top alone with those views names it first.
+FLAT_REFERENCE = TOP=$(TOP_TOP) CLOCKS=$(CHECK_CLOCKS) TOP_NETLIST=$(CHECK_TOP).v TOP_SPEF=$(CHECK_TOP).spef \
+  timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads 1 -exit
+define flat_session
+	@mkdir -p $(dir $(3))
+	@rm -f $(3) $(3:.rpt=.reference)
+	@if [ $(CHECK_CLOCKS) = propagated ]; then \
+	  LIBS='$(FLAT_LIBS_$(2))' PART_VIEW=$(P)/$(PART_TOP)_$(2).lib SDC=$(4) OUT=$(3:.rpt=.reference) \
+	  $(FLAT_REFERENCE) scripts/port_reference.tcl > $(3:.rpt=.reference.log) 2>&1 || rm -f $(3:.rpt=.reference); \
+	fi
+	@MODE=$(1) CORNER=$(2) LIBS='$(FLAT_LIBS_$(2))' SDC=$(4) OUT=$(3) REFERENCE=$(3:.rpt=.reference) \
+	  $(FLAT_TIMING) scripts/flat_timing.tcl > $(3:.rpt=.log) 2>&1; status=$$?; \
+	  grep -qE '^(pass|FAIL) flat ' $(3) 2> /dev/null \
+	    || echo "FAIL flat $(1) $(2): ended with status $$status and no verdict, see $(3:.rpt=.log)" >> $(3)
+endef
+
 $(FLAT_DIR)/%.rpt: $(COMB_LIBS) $(FAST_COMB_LIBS) FORCE
-	@mkdir -p $(dir $@)
-	@rm -f $@
-	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) LIBS='$(FLAT_LIBS_$(word 2,$(subst _, ,$*)))' \
-	  SDC=constraints/$(TOP_TOP)_$(word 1,$(subst _, ,$*)).sdc OUT=$@ \
-	  $(FLAT_TIMING) scripts/flat_timing.tcl > $(@:.rpt=.log) 2>&1; status=$$?; \
-	  grep -qE '^(pass|FAIL) flat ' $@ 2> /dev/null \
-	    || echo "FAIL flat $(subst _, ,$*): ended with status $$status and no verdict, see $(@:.rpt=.log)" >> $@
+	$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@,constraints/$(TOP_TOP)_$(word 1,$(subst _, ,$*)).sdc)
 
 check-flat-timing:
 	$(if $(STANDIN),$(call standin_views,check-flat-timing))
@@ -104,10 +117,8 @@ check-flat-timing:
 check-flat-timing-bad: $(COMB_LIBS)
 	$(if $(STANDIN),$(call standin_views,check-flat-timing-bad))
 	$(call inputs,check-flat-timing-bad,$(FLAT_INPUTS))
-	@mkdir -p $(CHECKS)/bad
-	@rm -f $(CHECKS)/bad/flat_timing.rpt
-	@if MODE=shift CORNER=slow LIBS='$(FLAT_LIBS_slow)' SDC=tests/cases/flat_timing_bad/$(TOP_TOP)_shift.sdc \
-	  OUT=$(CHECKS)/bad/flat_timing.rpt $(FLAT_TIMING) scripts/flat_timing.tcl > $(CHECKS)/bad/flat_timing.log 2>&1; then \
+	$(call flat_session,shift,slow,$(CHECKS)/bad/flat_timing.rpt,tests/cases/flat_timing_bad/$(TOP_TOP)_shift.sdc)
+	@if grep -q '^pass flat' $(CHECKS)/bad/flat_timing.rpt; then \
 	  echo "check-flat-timing-bad: the check passed a bad input"; exit 1; \
 	fi
 	$(call expect,check-flat-timing-bad,$(CHECKS)/bad/flat_timing.rpt,tests/cases/flat_timing_bad/expected.txt)

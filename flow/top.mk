@@ -24,8 +24,9 @@ TOP_TREE_HOLD_MARGIN_PS = 20
 TOP_GRT_SETUP_MARGIN_PS = 10
 # and hold and slew margins there. Sign-off read hold 8.1 ps under zero on
 # 22 scan endpoints and slew 29 ps over on seven pins in run 021, where
-# routing took 3.3 ps of hold from global route
-TOP_GRT_HOLD_MARGIN_PS = 10
+# routing took 3.3 ps of hold from global route and flat timing read the
+# scan inputs into the partitions 4.3 ps worse than the partition's view
+TOP_GRT_HOLD_MARGIN_PS = 15
 TOP_GRT_SLEW_MARGIN_PERCENT = 10
 # 0 passes the routed database through the repair stage unchanged. Off by
 # default, since its detailed route worked through the whole top in run 020

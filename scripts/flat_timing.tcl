@@ -57,10 +57,23 @@ proc read_parasitics {} {
     read_spef -path $copy $::env(PART_SPEF)
   }
 }
-read_parasitics
 
-# the sdc picks its port reference pins from the built tree
+# the sdc picks its port reference pins from the built tree, and here takes
+# those of the top alone, read in a session of their own
 set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
+if {$::clock_tree_built} {
+  if {![file readable $::env(REFERENCE)]} {
+    verdict FAIL "missing $::env(REFERENCE)"
+  }
+  set stream [open $::env(REFERENCE)]
+  set ::port_reference [dict create {*}[read $stream]]
+  close $stream
+  foreach clock {clk ring_clk} {
+    if {![dict exists $::port_reference $clock]} {
+      verdict FAIL "no reference register of $clock in $::env(REFERENCE)"
+    }
+  }
+}
 source $::env(SDC)
 if {$::clock_tree_built} {
   foreach clock [all_clocks] {
@@ -73,8 +86,7 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# read again, since nets reduced while the sdc asked for arrivals keep
-# their old load
+# parasitics after the sdc, whose loads and drivers they then take
 read_parasitics
 
 # every driver with a load is annotated
@@ -125,6 +137,9 @@ puts $report "sdc $::env(SDC)"
 puts $report "netlists $::env(TOP_NETLIST) $::env(PART_NETLIST)"
 puts $report "parasitics $::env(TOP_SPEF), and $::env(PART_SPEF) for each copy"
 puts $report "libraries $::env(LIBS)"
+if {[info exists ::port_reference]} {
+  puts $report "port budgets from [dict get $::port_reference clk] (clk), [dict get $::port_reference ring_clk] (ring_clk), the top's own mean"
+}
 puts $report "unannotated drivers with loads [llength $missing], without loads [llength $unloaded] ([lrange $unloaded 0 9])"
 puts $report ""
 puts $report [format "%-6s %10s %14s %10s" check wns_ps tns_ps failing]
