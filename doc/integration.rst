@@ -674,7 +674,7 @@ State of delivery
      - rtl/songea_wce.upf, which ``make check-upf`` passes on the final top
        netlist of run 021
    * - bump map
-     - flow/bumps.csv, the map of the 770.450 x 154.090 um die, held to
+     - flow/bumps.csv, the map of the 773.150 x 154.630 um die, held to
        the grid and rail rules by ``make check-bumps``
    * - views, routed databases, IR results
      - built by ``make handoff`` (tried on the databases of run 019, not

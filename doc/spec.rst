@@ -531,38 +531,40 @@ first outline 2,592 sites by 270 rows (139.97 x 72.90 um). The derivation
 takes a partition's outline equal to its core, so any margin between the
 two adds to the die in both directions.
 
-The outline at RTL freeze comes from the routed partitions of runs 019 and
-020. Synthesis gives 6,731.9 um2 of cells, and routing took them to
-8,758.7 um2 in run 020 (a growth of 1.301, against 1.322 in run 019 at a
-sparser outline) beside taps and two SRAMs of 702.2 um2. The partition
-floorplan (flow/part_floorplan.tcl) sizes the core as
-(1.301 x synthesized cell area + taps + SRAMs) / 0.54, with taps counted
-as the tap placer lays them, one each two tap distances a row and an end
-cap at each end. The height follows from the 5:1 die for that area and is
+The outline at RTL freeze comes from the routed partitions of runs 019 to
+021. Synthesis gives 6,731.9 um2 of cells, and routing took them to
+1.322, 1.301 and 1.323 times that area in the three runs, beside taps and
+two SRAMs of 702.2 um2. The partition floorplan (flow/part_floorplan.tcl)
+sizes the core as (1.316 x synthesized cell area + taps + SRAMs) / 0.54,
+with the mean growth of the three runs and taps counted as the tap placer
+lays them, one each two tap distances a row and an end cap at each end. A
+spread of 1.6% in the growth then moves the final utilization by less than
+half a point. The height follows from the 5:1 die for that area and is
 rounded to the nearest pair of rows. The width is then taken from the 5:1
 die, not from the area, for the channel as the top builds it (the least
 channel of 10 um, with the partition pitch rounded up to the 0.432 um x
 grid). Whole row pairs move the ratio by up to 0.4%, while the width moves
 the utilization by less than 0.2 point. The top widens its edge margins
 to meet the 5:1 width exactly. The final database must read 54% within
-half a point. Earlier outlines were 185.004 x 109.620 um (run 019, 52.7%)
-and 183.654 x 108.000 um (run 020, 53.21%).
+half a point. Earlier outlines were 185.004 x 109.620 um (run 019, 52.7%),
+183.654 x 108.000 um (run 020, 53.21%) and 180.036 x 104.760 um (run 021,
+54.98%).
 
 ====================== ============================================ ===========
 item                   derivation                                   value
 ====================== ============================================ ===========
-partition core         content at 54%, rows to the nearest pair,    180.036 x
-                       width from the 5:1 die                       104.760 um
-partition outline      core plus 1.08 um margins on every side      182.196 x
-                                                                    106.920 um
+partition core         content at 54%, rows to the nearest pair,    180.900 x
+                       width from the 5:1 die                       105.300 um
+partition outline      core plus 1.08 um margins on every side      183.060 x
+                                                                    107.460 um
 channel                partition pitch less the partition width,    10.044 um
                        on the 0.432 um placement grid
 top strip height       SRAM height plus halos, on the row grid      46.170 um
-die height             strip, partition and a 1 um north band       154.090 um
-die width              5 x die height, partitions centred, edge     770.450 um
+die height             strip, partition and a 1 um north band       154.630 um
+die width              5 x die height, partitions centred, edge     773.150 um
                        margins of at least 5.184 um
-die area               at most 121,200 um2                          118,719 um2
-die outline            770.450 / 154.090                            5.000:1
+die area               at most 121,200 um2                          119,552 um2
+die outline            773.150 / 154.630                            5.000:1
 ====================== ============================================ ===========
 
 Placement
