@@ -74,6 +74,7 @@
       "+test=eod",
       "+test=credits",
       "+test=ring",
+      "+test=ring_start",
       "+test=window +seed=3",
       "+test=cases"
     ]

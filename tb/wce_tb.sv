@@ -2183,6 +2183,96 @@ module wce_tb;
     check_counters("ring");
   endtask
 
+  // an MBIST start in the first packet that the node takes after ring_rst_n rises, byte 0 at the third ring
+  // edge, on a clk domain with nothing held. The ring's update after its reset carries the reset values and no
+  // start, so in_ready rises before the start's own update begins the test.
+  task automatic first_packet_start(input string what);
+    logic [7:0] status;
+    int start_cycle;
+    int done_cycle;
+    bit seen_running;
+    bit watching;
+    bit ready_seen;
+
+    // requested after edge 1, so the driver sends byte 0 after edge 2
+    wait (ring_rst_n === 1'b1 && ring_age == 1);
+    watching = 1'b1;
+    ready_seen = 1'b0;
+    fork
+      while (watching) begin
+        @(posedge clk);
+        if (in_ready === 1'b1) ready_seen = 1'b1;
+      end
+      begin
+        ring_write(MBIST_CTRL, 8'h01);
+        start_cycle = ring_taken_cycle;
+        bist_start_cycle = start_cycle;
+
+        // read data byte twelve ring cycles after the start's
+        ring_wait(6);
+        ring_read(MBIST_STATUS, status);
+        watching = 1'b0;
+      end
+    join
+    if (!ready_seen) fail($sformatf("%s: in_ready did not rise between the resets and the test", what));
+    if (status[3:0] !== RUNNING[3:0]) begin
+      fail($sformatf("%s: MBIST_STATUS reads %02h twelve ring cycles after the start, expected %02h", what, status, RUNNING));
+    end
+    if (status[3]) begin
+      bist_start_cycle = -1;
+      return;
+    end
+
+    seen_running = status[0];
+    while (!(seen_running && status[1] && !status[0])) begin
+      if (int'(cycle) - start_cycle > 8000) abort($sformatf("%s: MBIST not done after 8000 cycles", what));
+      ring_wait(2);
+      ring_read(MBIST_STATUS, status);
+      if (status[0]) seen_running = 1'b1;
+    end
+    done_cycle = int'(cycle);
+    if (done_cycle - start_cycle < MBIST_CYCLES || done_cycle - start_cycle > 3400) begin
+      fail($sformatf("%s: MBIST done %0d cycles after the start", what, done_cycle - start_cycle));
+    end
+    ring_wait(16);
+    ring_expect(MBIST_STATUS, DONE | PASS, 8'h0f, what);
+    ring_expect(MBIST_FAIL0, 8'h00, 8'hff, what);
+    ring_expect(MBIST_FAIL1, 8'h00, 8'h0f, what);
+  endtask
+
+  task automatic run_ring_start();
+    power_on(1'b0);
+    credit_mode = CREDIT_PROMPT;
+    beat_mode = BEAT_RANDOM;
+    gap_percent = 10;
+    empty_percent = 5;
+    queue_all(3, 1'b1);
+    wait_drained(8000, "traffic before the resets");
+
+    // both resets, the ring's released last, so that its first update is also the first after the core reset
+    fork
+      ring_reset(6, 1'b1);
+      begin
+        wait (ring_rst_n === 1'b0);
+        core_reset(8);
+      end
+    join
+    credit_limit = 8;
+    weights_from_ring();
+    first_packet_start("start in the first packet after both resets");
+    ready_within(600, "after the test that follows both resets");
+    queue_all(3, 1'b1);
+    wait_drained(8000, "traffic after the test that follows both resets");
+
+    // ring reset alone, after a test that passed
+    ring_reset(4, 1'b1);
+    first_packet_start("start in the first packet after a ring reset");
+    ready_within(600, "after the test that follows a ring reset");
+    queue_all(3, 1'b1);
+    wait_drained(8000, "traffic after the test that follows a ring reset");
+    check_counters("ring start");
+  endtask
+
   // data sets of one block on the odd tracks, each arriving at another cycle of the slot before its track's,
   // so that the window probe at the end of that slot meets a block just accepted, held or stored. Each
   // partition takes another offset, and three rounds of 640 cycles give all 40 of them.
@@ -2497,6 +2587,7 @@ module wce_tb;
       "eod":      run_eod();
       "credits":  run_credits();
       "ring":     run_ring();
+      "ring_start": run_ring_start();
       "window":   run_window();
       "cases":    run_cases();
       default:    abort($sformatf("no run named %s", test_name));
