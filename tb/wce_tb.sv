@@ -2184,8 +2184,9 @@ module wce_tb;
   endtask
 
   // an MBIST start in the first packet that the node takes after ring_rst_n rises, byte 0 at the third ring
-  // edge, on a clk domain with nothing held. The ring's update after its reset carries the reset values and no
-  // start, so in_ready rises before the start's own update begins the test.
+  // edge, on a clk domain with nothing held. The ring's update after its reset gives the clk domain the reset
+  // values and no start (specification, Register ring), so in_ready rises before the start's own update begins
+  // the test.
   task automatic first_packet_start(input string what);
     logic [7:0] status;
     int start_cycle;
