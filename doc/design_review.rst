@@ -313,7 +313,7 @@ power-down simulation.
        now asserts it at the block port that ``u_dist`` drives. Sign-off's
        bench may not bind into the design, so the bound runs are the
        project's own.
-     - make check-part-ports (all twelve runs with the checker bound), and
+     - make check-part-ports (every run of the bench with the checker bound), and
        make check-dist-drain-bad, in which the pwrdown run fails on a
        distribution patched to keep sending during the drain
    * - F13

@@ -264,7 +264,8 @@ acknowledge, the next one begins when the acknowledge returns, with the
 values of that moment. The clk copy changes at the third or fourth clk edge
 after the ring_clk edge that begins a transfer. The ring also sends a
 transfer when its own reset ends and while the clk copy is marked invalid
-after a core reset. The clk copy equals the ring's registers within six
+after a core reset. The transfer at the end of the ring reset never carries
+a start, so a start written before it begins goes in the next transfer. The clk copy equals the ring's registers within six
 ring_clk cycles (120 ns) of the end of the later of the two resets.
 
 New weights reach a search only at the start of a slot. A change of ENABLE
