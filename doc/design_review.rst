@@ -442,3 +442,25 @@ power-down simulation.
      - The global route stage repairs hold with a 10 ps margin and slew
        with a 10% margin as well, cells held in place.
      - a trial at global route (hold +9.5 ps); the top's next run
+   * - F25
+     - medium
+     - Flat timing read the top's port paths against the mean clock arrival
+       of every register in the hierarchy, whose partition registers lie
+       later than the top's, while sign-off reads the top with the
+       partition's views. On run 021 it read setup -5.7 ps on
+       ``out_credit[3]`` where sign-off read +34.3 ps.
+     - A session of the top alone with the partition's views names the
+       reference register of each clock, which flat timing passes to the
+       SDC. The parasitics are read once, after the SDC, since two reads
+       without a timing update between made the partitions' paths read
+       330 ps worse.
+     - make check-flat-timing on run 021's views (setup +10.5 ps, hold
+       -8.1 ps at SS as sign-off); run 022
+   * - F26
+     - low
+     - Flat timing read hold at the scan inputs of the partitions 4.3 ps
+       worse than the top's sign-off with the partition's view (-12.2 ps
+       against -7.9 ps at FF, run 021), so a top hold margin of 10 ps at
+       global route left too little.
+     - The top's hold margin at global route is 15 ps.
+     - run 022, global route (hold +15.1 ps, 152 hold buffers)
