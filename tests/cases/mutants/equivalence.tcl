@@ -1,12 +1,15 @@
 if {![info exists depth]} {
   set depth 4
 }
+if {![info exists clock_gate]} {
+  set clock_gate clock_gate.v
+}
 
 # gold from the RTL, gate from the patched copy, each flattened from the case's top
 foreach side {gold gate} {
   set dir $::env([string toupper $side])
   yosys design -reset
-  yosys read_verilog $::env(CASE)/../../mutants/clock_gate.v
+  yosys read_verilog $::env(CASE)/../../mutants/$clock_gate
   foreach file $files {
     yosys read_verilog -sv $dir/$file
   }
@@ -20,9 +23,27 @@ foreach side {gold gate} {
   foreach {name value} $side_params {
     yosys chparam -set $name $value $top
   }
+  if {$side eq "gate" && [info exists gate_module_params]} {
+    foreach {module name value} $gate_module_params {
+      yosys chparam -set $name $value $module
+    }
+  }
   yosys hierarchy -check -top $top
   yosys proc
   yosys flatten
+
+  # the latch model's gated registers take its enable on the ungated clock;
+  # the AND model has no latch, and its registers load in every step
+  yosys formalff -declockgate
+
+  # inputs held for the whole proof. Keep -nounset: a plain connect -set
+  # leaves the port's flattened aliases undriven, and so free in the proof.
+  if {[info exists held]} {
+    foreach {port value} $held {
+      yosys delete -input w:$port
+      yosys connect -nounset -set $port $value
+    }
+  }
   yosys opt_clean
   yosys rename -top $side
   yosys design -stash $side
@@ -42,4 +63,12 @@ yosys equiv_make -blacklist blacklist gold gate equiv
 yosys hierarchy -top equiv
 yosys equiv_simple
 yosys equiv_induct -seq $depth
+
+# registers read many cycles after their load, each by a deeper induction
+# on the cone that the case selects
+if {[info exists deep]} {
+  foreach {deep_depth selection} $deep {
+    yosys equiv_induct -seq $deep_depth {*}$selection
+  }
+}
 yosys equiv_status -assert
