@@ -1032,7 +1032,8 @@ prove-mutants        each survivor with a proof.tcl is proved, by Yosys
                      equivalence of the modules that it touches, to change no
                      more than its first comment lines say
 prove-mutants-bad    the same proof fails on a change that does reach a port
-                     (tests/cases/proof_bad)
+                     (tests/cases/proof_bad), among them a change of a clock
+                     gate's enable under the latch model (seg_hold_gate)
 ==================== ===========================================================
 
 Mutant survivors
@@ -1101,21 +1102,34 @@ songea_wce 97  partition 0 never enters its    mbist run with     caught
                                                and 10 faulty
 songea_wce 98  partition 3's bank 0 enabled    none               left, since the extra reads fall
                in every cycle                                     in cycles whose word is not taken
-songea_wce 102 ``entry_load`` of partition 1   none               left, since the entry state then
-               inverted                                           differs only in cycle 1 of a
-                                                                  slot, which neither the depth-1
+songea_wce 102 ``entry_load`` of partition 1   proof top_102      left: no output of the search
+               inverted                                           control changes while
+                                                                  ``scan_en`` is 0, since the entry
+                                                                  state differs only in cycle 1 of
+                                                                  a slot, which neither the depth-1
                                                                   states (cycle 3) nor the seed
-                                                                  (cycle 39) read
+                                                                  (cycle 39) read. ``cw_seed`` is
+                                                                  proved by an induction 41 cycles
+                                                                  deep on its own cone. A scan
+                                                                  shift during a search would
+                                                                  carry the change into
+                                                                  ``cw_seed``
 ============== =============================== ================== =================================
 
-The reasons for the survivors left are read from the RTL and are not
-proved. The draws' own proofs did not decide part_001 and part_004 within
+The reasons for the survivors without a proof are read from the RTL and
+are not proved. The draws' own proofs did not decide part_001 and part_004 within
 their time, so those two stay survivors in the counts.
 
 A proof takes the clock gate as an AND of clock and enables, the same in
-both designs. That is sound for the proofs kept here, whose mutated logic
-lies in ungated registers or in combinational logic, because equal inputs
-of a gated register keep it equal under any enable.
+both designs, and formalff -declockgate gives each gated register its
+enable. That is sound for part_001, part_004 and top_002, whose mutated
+logic lies in ungated registers or in combinational logic, because equal
+inputs of a gated register keep it equal under any enable. The solvers
+ignore a register's clock net, so under the AND model without
+-declockgate every gated register loads in every step, and a changed
+enable then proves equal although it reaches a port (seg_hold_gate did).
+Proofs whose mutated logic reaches a gated register, top_102 among them,
+take the gate as a latch (tests/cases/mutants/clock_gate_latch.v).
 
 ``equiv_induct`` shows that the two designs stay equal once their matched
 signals have agreed for the proof's depth (4 cycles). That they agree over
