@@ -30,10 +30,15 @@ if {[info exists ::port_reference]} {
   set ring [at_mean_arrival ring_clk]
 }
 
+# hold of the inputs at the flow's own offset, 0 at sign-off
+if {![info exists input_hold_offset]} {
+  set input_hold_offset 0
+}
+
 # formatter
 set formatter_in [get_ports {in_valid in_data[*] in_track[*] in_lane_valid[*] in_last[*]}]
 set_input_delay {*}$core -max 470 $formatter_in
-set_input_delay {*}$core -min 0 $formatter_in
+set_input_delay {*}$core -min [expr {-$input_hold_offset}] $formatter_in
 set_output_delay {*}$core -max 470 [get_ports in_ready]
 set_output_delay {*}$core -min 0 [get_ports in_ready]
 
@@ -42,7 +47,7 @@ set driver_out [get_ports {out_data[*] out_valid[*]}]
 set_output_delay {*}$core -max 590 $driver_out
 set_output_delay {*}$core -min 0 $driver_out
 set_input_delay {*}$core -max 590 [get_ports {out_credit[*]}]
-set_input_delay {*}$core -min 0 [get_ports {out_credit[*]}]
+set_input_delay {*}$core -min [expr {-$input_hold_offset}] [get_ports {out_credit[*]}]
 
 # register ring, half the ring period each way
 set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
@@ -60,7 +65,8 @@ for {set chain 0} {$chain < 47} {incr chain} {
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$core -max [expr {0.4 * $clk_period}] $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$core -min 0 [lrange $core_scan_in 0 1]
+set_input_delay {*}$core -min [expr {-$input_hold_offset}] [lrange $core_scan_in 2 end]
 set_output_delay {*}$core -max [expr {0.4 * $clk_period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$ring -max [expr {0.4 * $ring_period}] [get_ports {scan_in[47]}]

@@ -1,6 +1,13 @@
 set clk_period 1176
 set ring_period 20000
 
+# The flow's sessions load both corners, and the port budgets then count
+# from one register for both. In run 022 that register stood 30.2 ps later
+# at FF than the one sign-off picks at FF alone, so the flow read hold at
+# the core inputs 30 ps better than sign-off (scan_in[38] to u_part3 at
+# +21.2 ps against -9.0 ps). The flow holds them 35 ps earlier.
+set input_hold_offset 35
+
 # the flow leaves scan_en and test_mode free, so that the scan enable and
 # test mode nets are buffered and the shift paths get hold repair; the
 # sign-off modes set them by case analysis
