@@ -74,7 +74,6 @@
       "+test=eod",
       "+test=credits",
       "+test=ring",
-      "+test=ring_start",
       "+test=window +seed=3",
       "+test=cases"
     ]

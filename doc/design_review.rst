@@ -464,3 +464,17 @@ power-down simulation.
        global route left too little.
      - The top's hold margin at global route is 15 ps.
      - run 022, global route (hold +15.1 ps, 152 hold buffers)
+   * - F27
+     - medium
+     - Both resets during a configuration transfer: the ring reset asserts,
+       a core reset of 8 clk cycles starts and ends before the ring's next
+       ring_clk edge, and the clk side then takes the request that the ring
+       raised before its reset, so ``in_ready`` rose on the old
+       configuration while the ring node was still in reset. The ring run
+       followed by the start sequence failed on the bench's
+       reset_configuration rule.
+     - The clk side takes no configuration update while its copy of
+       ``ring_rst_n`` is asserted (wce_cfg). The change is in the RTL after
+       run 022 and has not been through layout.
+     - bench, ring run (the ring sequence, then the start in the first
+       packet after both resets and after a ring reset alone)

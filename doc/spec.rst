@@ -396,8 +396,11 @@ A start is carried as a toggle. The clk side compares it with its start
 reference, the toggle of the last update taken, and only the ring reset
 clears that reference. A core reset therefore leaves it, so a start carried
 by the first update after a core reset is seen and refused, while an
-unchanged toggle starts nothing. No start is taken while the clk copy of
-``ring_rst_n`` is asserted.
+unchanged toggle starts nothing. No update, and so no start, is taken
+while the clk copy of ``ring_rst_n`` is asserted. A request that the ring
+raised just before its reset can still stand at the clk synchroniser when
+a shorter core reset ends, and would otherwise bring the old configuration
+over while the ring node is in reset.
 
 
 Clocks and resets
@@ -420,8 +423,8 @@ offers or accepts a transfer once its domain's reset has asserted. Every
 other flop resets synchronously, and every clock gate is enabled while its
 domain is in reset, so that the flops behind it take their reset values.
 ``ring_rst_n`` also has a third synchroniser on clk, whose output holds
-``in_ready`` and ``trk_room`` low and clears the clk side's start reference
-(Register ring).
+``in_ready`` and ``trk_room`` low, stops the clk side from taking a
+configuration update and clears its start reference (Register ring).
 
 ================= ================= ============================================
 reset             minimum length    effect of this reset alone
@@ -923,7 +926,7 @@ Verification
 
 The self-checking testbench (tb/wce_tb.sv) drives the top's ports as the
 formatter, the write driver, the register ring and the board, and compares
-every lane byte with its own model of the coding and the search. Its thirteen
+every lane byte with its own model of the coding and the search. Its twelve
 runs are the plusargs of the bench in designs/songea_wce.json, and both
 levels' sign-off configurations run the same list. The partitions are tested
 where they stand in the top, and the partition's sign-off adds a bench of
@@ -987,8 +990,8 @@ listed fail bits.
 Start after a ring reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring_start run writes an MBIST start in the first packet that the ring
-node takes after ``ring_rst_n`` rises, with its first byte at the third
+The ring run ends with an MBIST start written in the first packet that the
+ring node takes after ``ring_rst_n`` rises, with its first byte at the third
 ring_clk edge. It does this twice, first after both resets with the ring's
 released last, so that the ring's update after its reset is also the
 first after the core reset, and then after a ring reset alone. Each time
@@ -1001,7 +1004,7 @@ then drain. The read at twelve cycles has two ring_clk cycles of margin on
 the RTL.
 
 The bench's ring_reset task drops ``ring_rst_n`` at a time that can fall
-exactly on a clk edge. With seed 13 it did so in the ring_start run, and
+exactly on a clk edge. With seed 13 it did so in the start sequence, and
 the bench and the reset synchroniser then disagreed about that edge, which
 failed the run on the ``trk_room`` rule. The listed run uses seed 1, which
 passes, and the task has not been changed.
@@ -1015,16 +1018,17 @@ them on a copy of the RTL changed by a patch of tests/cases.
 ==================== ===========================================================
 target               result
 ==================== ===========================================================
-check-part-ports     all thirteen runs of the top's bench pass with the checker
+check-part-ports     all twelve runs of the top's bench pass with the checker
                      bound into every partition
 check-dist-drain-bad tests/cases/dist_drain_bad keeps the distribution sending
                      during the power-down drain, and the pwrdown run fails on
                      the ``blk_valid`` rule
 check-reset-bad      without the ring reset term of ``in_ready`` and
                      ``trk_room`` the resets run fails on the formatter rule,
-                     and with a start that waits for a valid configuration the
-                     mbist run fails for want of REFUSED
-                     (tests/cases/reset_bad)
+                     with a start that waits for a valid configuration the
+                     mbist run fails for want of REFUSED, and with updates
+                     taken during the ring reset the ring run fails on the
+                     reset_configuration rule (tests/cases/reset_bad)
 check-mutants        each survivor of run 019's mutant draws that a run now
                      catches, applied by hand (tests/cases/mutants/NAME with a
                      plusargs file), fails that run with the expected message
@@ -1094,7 +1098,7 @@ songea_wce 2   ``cw_track`` of partition 0     proof top_002      left: the proo
 songea_wce 13  stage 1 of the configuration    top bench, run     caught
                request synchroniser not reset  resets
 songea_wce 95  ring's ``fresh`` cleared in     top bench, run     caught, with the start carried
-               every cycle after its reset     ring_start         by the ring's first update, so
+               every cycle after its reset     ring               by the ring's first update, so
                                                                   ``in_ready`` never rises before
                                                                   the test
 songea_wce 97  partition 0 never enters its    mbist run with     caught

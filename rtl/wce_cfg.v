@@ -45,8 +45,11 @@ module wce_cfg (
     .q     (ack_seen)
   );
 
-  // configuration copy
-  assign capture = (request_seen != config_ack);
+  // Configuration copy. No transfer is taken while the ring node is in
+  // reset, since a request raised before that reset can still stand at the
+  // synchroniser after a shorter core reset and would carry the old
+  // configuration.
+  assign capture = (request_seen != config_ack) & ring_rst_n;
   assign toggle = config_hold[17];
   assign fresh = config_hold[18];
 

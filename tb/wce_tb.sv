@@ -2241,12 +2241,8 @@ module wce_tb;
     ring_expect(MBIST_FAIL1, 8'h00, 8'h0f, what);
   endtask
 
+  // follows run_ring in the ring run, since the bench may have twelve runs at most
   task automatic run_ring_start();
-    power_on(1'b0);
-    credit_mode = CREDIT_PROMPT;
-    beat_mode = BEAT_RANDOM;
-    gap_percent = 10;
-    empty_percent = 5;
     queue_all(3, 1'b1);
     wait_drained(8000, "traffic before the resets");
 
@@ -2587,8 +2583,10 @@ module wce_tb;
       "phases":   run_phases();
       "eod":      run_eod();
       "credits":  run_credits();
-      "ring":     run_ring();
-      "ring_start": run_ring_start();
+      "ring": begin
+        run_ring();
+        run_ring_start();
+      end
       "window":   run_window();
       "cases":    run_cases();
       default:    abort($sformatf("no run named %s", test_name));
