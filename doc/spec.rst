@@ -1121,8 +1121,8 @@ songea_wce 102 ``entry_load`` of partition 1   proof top_102      left: no outpu
 ============== =============================== ================== =================================
 
 The reasons for the survivors without a proof are read from the RTL and
-are not proved. The draws' own proofs did not decide part_001 and part_004 within
-their time, so those two stay survivors in the counts.
+are not proved. The draws' own proofs did not decide part_001 and part_004 within their
+time in run 021, and did decide both in run 022.
 
 A proof takes the clock gate as an AND of clock and enables, the same in
 both designs, and formalff -declockgate gives each gated register its

@@ -48,6 +48,10 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
                     margins (SIGNOFF FAIL)
 021    songea_wce   repair at global route,  +34.3 (7) 0          -8.1   0         0     118,719 (die)
                     sign-off (SIGNOFF FAIL)
+022    wce_part     mean growth, closing run +8.8 (7)  0          +15.2  0         0     19,672 (die)
+                    (SIGNOFF PASS)
+022    songea_wce   closing run, hold step   +4.5 (7)  0          -9.0   0         0     119,552 (die)
+                    (SIGNOFF FAIL)
 ====== ============ ======================== ========= ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.

@@ -7,82 +7,82 @@ search, and sends the codewords to the write driver as 32 byte lanes. It is
 built in ASAP7 for an 850 MHz core clock, as an always-on top `songea_wce`
 and four copies of the partition `wce_part` on a switched rail.
 
-![routed top](runs/images/021_songea_wce_route.png)
+![routed top](runs/images/022_songea_wce_route.png)
 
-The picture is the routed top of run 021: signal and clock wires in the
+The picture is the routed top of run 022: signal and clock wires in the
 strip and the channels below and between the four partitions, with the
 supply grid and fill hidden.
 
-**Status: not signed off.** Run 021 (flow of commit 9e2971a, top RTL with
-the reset changes of commit acb5e3b) built both levels at the outline
-re-derived for exactly 5:1 (die 770.450 x 154.090 um, 118,719 um2),
-with setup margins in the repair at global route and in the Vt swap
-stage. The partition passes setup, hold and the clock check and misses
-the slew limit on two pins (0.9 ps) and, at 54.98%, the utilization band.
-The top meets setup in every mode at every corner for the first time and
-passes the clock check, and misses hold by 8.1 ps on 22 scan endpoints
-and the slew limit on seven pins, with the routed repair stage left out.
-DRC, LVS, gatesim, equivalence, crossings and IR pass at both levels.
-Run 019 (commit 8ac62d7) was the last whole `make signoff` from a clean
-checkout. RTL freeze is declared at commit 8561dcd: an RTL change after it
-needs a reason from a report, a review or a failing test, written in its
-commit (review rows F17 and F18 changed the top after it).
+**Status: not signed off.** Run 022 built both levels in a clone of commit
+fad80ba (partition flow of commit 01d8240, top constraints of commit
+7aa1c1b) with `make signoff`, at the outline derived from the mean growth
+of three runs (die 773.150 x 154.630 um, 119,552 um2). The partition gives
+SIGNOFF PASS, in a release run too. The top gives SIGNOFF FAIL on three
+checks: the bench had 13 runs where sign-off allows 12, hold misses by
+9.0 ps at FF on 12 input paths, and two of 709 port registers stand
+1.1 ps beyond the skew limit at SS. Setup, slew, DRC, LVS, gatesim,
+equivalence, crossings, IR, mutants, levels and the die goal pass at
+the top. Since run 022 the bench folds the start sequence into the ring
+run (twelve runs), the flow SDC holds the top's inputs 35 ps earlier to
+meet the sign-off's hold on them (commit 6392460), and the top RTL takes
+no configuration update during the ring reset (review row F27, commit
+1f245fd). None of these three has been through layout and sign-off yet.
+RTL freeze is declared at commit 8561dcd: an RTL change after it needs a
+reason from a report, a review or a failing test, written in its commit
+(review rows F17, F18 and F27 changed the top after it).
 
 ## Targets and results
 
-Figures come from run 021 (both levels, flow of commit 9e2971a) unless
-another run is named.
+Figures come from run 022 (commit fad80ba) unless another run is named.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +7.2 ps; top +34.3 ps | run 021 sign-off |
-| hold at FF and SS | >= 0 | partition +12.3 ps; top -8.1 ps (22 scan endpoints) | run 021 sign-off |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +8.8 ps; top +4.5 ps | run 022 sign-off |
+| hold at FF and SS | >= 0 | partition +15.2 ps; top -9.0 ps at FF (12 input endpoints) | run 022 sign-off |
 | throughput, 32 tracks | >= 5,400 Mb/s | 5,442.2 Mb/s | bench, workload run |
 | track interval | <= 320 cycles | 320 cycles | bench, workload run |
-| bench runs | all pass | partition 15 of 15, top 16 of 16; gatesim 24 of 24 at both levels on the final netlists | run 021 sign-off |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | run 021 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%; top 96.7% and 85% (survivors in signoff/pending) | run 021 sign-off |
-| cells (estimates) | about 25,000 a partition, 12,000 top | partition 52,268 synthesized, 70,421 placed; top 26,724 routed without taps and fill | run 021 |
-| die outline | 5:1, at most 121,200 um2 | 770.450 x 154.090 um, 5.000:1, 118,719 um2 | run 021 |
-| partition utilization | 54% within half a point | 54.98% routed | run 021 |
-| channels | <= 12 um | 10.044 um | run 021 |
-| SLVT share | <= 25% | 11.03% of 308,408 cells (partition counted four times) | run 021 |
+| bench runs | all pass, at most 12 runs | partition 15 of 15, top 17 of 17 with 13 runs (12 since commit 1f245fd, not yet signed off); gatesim partition 24 of 24, top 26 of 26 | run 022 sign-off |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | run 022 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 85%; top 96.7% and 90% (survivors in signoff/pending) | run 022 sign-off |
+| cells (estimates) | about 25,000 a partition, 12,000 top | partition 52,268 synthesized, 69,628 placed; top 26,995 placed without taps and fill | run 022 |
+| die outline | 5:1, at most 121,200 um2 | 773.150 x 154.630 um, 5.000:1, 119,552 um2 | run 022 |
+| partition utilization | 54% within half a point | 53.58% routed | run 022 |
+| channels | <= 12 um | 10.044 um | run 022 |
+| SLVT share | <= 25% | 9.15% of 305,507 cells (partition counted four times) | run 022 |
 | scan chains | <= 800 flops | partition 10 x 657; top 7 x 733 on clk, 1 x 121 on ring_clk | run 019 |
-| scan shift | every chain shifts | all 48 chains shift on the final netlists | run 021 |
-| static IR drop, both levels | 3% at 1.25 x workload power | VDD_SW 0.560%, VDD_AO 0.985%, VSS 1.299% (top and partition shares within 2.25% and 0.75%) | run 021 |
-| slew, capacitance, fanout | library limits | partition 2 pins 0.9 ps over 320 ps; top 7 pins up to 348.8 ps, at SS | run 021 sign-off |
-| DRC, LVS | clean | both levels pass sign-off's DRC and LVS | run 021 sign-off |
-| clock skew at port registers | 5% of the period (58.8 ps) | partition 40.9 ps; top 48.3 ps, none over | run 021 sign-off |
-| clock pin slew at TT | 60 ps | partition 30.7 ps; top 36.1 ps | run 021 sign-off |
-| four-state simulations | no unknown after reset or past a clamp | pass on the RTL | run 021 |
-| clamp structure, UPF | every partition output clamped | pass on the final top netlist | run 021 |
-| flat timing | agrees with sign-off | setup -5.7 ps, hold -4.8 ps at FF on port paths | run 021 |
+| scan shift | every chain shifts | all 48 chains shift on the final netlists | run 022 |
+| static IR drop, both levels | 3% at 1.25 x workload power | VDD_SW 0.637%, VDD_AO 0.940%, VSS 1.530% (top and partition shares within 2.25% and 0.75%) | run 022 |
+| slew, capacitance, fanout | library limits | pass at both levels | run 022 sign-off |
+| DRC, LVS | clean | both levels pass sign-off's DRC and LVS | run 022 sign-off |
+| clock skew at port registers | 5% of the period (58.8 ps) | partition 19.9 ps; top 59.9 ps, 2 of 709 over | run 022 sign-off |
+| clock pin slew at TT | 60 ps | partition 46.9 ps; top 40.3 ps | run 022 sign-off |
+| four-state simulations | no unknown after reset or past a clamp | pass | run 022 |
+| clamp structure, UPF | every partition output clamped | pass on the final top netlist | run 022 |
+| flat timing | agrees with sign-off | setup +4.3 ps and hold +7.8 ps at SS; hold -14.3 ps at FF on 14 input endpoints (sign-off -9.0 ps) | run 022 |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/spec.rst) with the outline at RTL freeze,
 interface (doc/interface.rst), review table (doc/design_review.rst) and
-integration notes (doc/integration.rst) with the pins, clock latency and
-IR drop of run 021; the reference model (model/) with generated vector
-cases (tests/cases/); the full-size RTL of both levels; the self-checking
-testbench (tb/wce_tb.sv) with full line and branch coverage; constraints
-for every mode; the flow of both levels from synthesis to GDS and timing
-views, with a Vt swap stage on the routed database; the top's planned
-clock tree; the top's setup, met at global route with a margin (run 021);
-the partition's setup, hold and clock check at the 5:1 outline (run 021);
-the UPF and its check; the project's own checks, each with a run on a bad
-input.
+integration notes (doc/integration.rst); the reference model (model/)
+with generated vector cases (tests/cases/); the full-size RTL of both
+levels; the self-checking testbench (tb/wce_tb.sv) with full line and
+branch coverage; constraints for every mode; the flow of both levels
+from synthesis to GDS and timing views, with a Vt swap stage on the
+routed database that also swaps for slew and for hold; the top's planned
+clock tree; the partition, signed off at the 5:1 outline within the
+utilization band (run 022); the top's setup and slew (run 022); the UPF
+and its check; the hand-off views of run 022 (`make handoff`); the
+project's own checks, each with a run on a bad input.
 
-Open, with their figures in signoff/pending: the top's hold (-8.1 ps on
-22 scan endpoints) and slew (seven pins at SS), which the routed repair
-stage would take but whose detailed route reworks the whole top; the
-partition's slew on two pins (0.9 ps), whose fix in the Vt swap stage is
-committed but not yet through sign-off; the partition's utilization
-(54.98% against 54% within half a point, missed on each side by two
-derivations); flat timing on port paths; the top's levels check, which
-found the partition's GDS streamed again after its sign-off run; the
-surviving mutants, each with its reason. Release 1.0 waits for a closing
-`make signoff`.
+Open, with their figures in signoff/pending and in run 022's record: the
+top's hold at FF on input paths, which the flow read 30 ps better than
+sign-off and which the flow SDC's input offset is to take; the top's
+port-register skew (1.1 ps over on two registers); the bench's run count
+and the configuration update during the ring reset, both mended in the
+RTL and bench after run 022; flat timing at FF on the same input paths;
+the surviving mutants, each with its reason or proof. Release 1.0 waits
+for a top that signs off.
 
 ## Use
 
@@ -100,7 +100,7 @@ make handoff                             # hand-off views of both levels in buil
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit f5a5a44 in 18 minutes
+`bash .ci/run` passed on a clean clone of commit 7aa1c1b in 19 minutes
 beside a detailed route of 10 threads (21 steps: lock, model self-test, kit views, vector
 cases, function checks of both levels with the bench's runs and coverage,
 the top's mutants, the partition flow through global placement with its
@@ -110,9 +110,9 @@ partition's scan-stitched global placement and leaves out the repair stage
 (`make ci-place`). The top's mutants are the longest step (1,078 s).
 
 `make signoff` runs for hours: the partition's detailed routing alone
-took 56 minutes on 10 threads (run 021), the top's 98 minutes on 10
-threads (run 021), and the top's sign-off run 75 minutes on 5 cores, 71 of them in
-DRC (run 019). `make -j2 signoff` runs the partition's sign-off while the
+took 39 minutes on 10 threads (run 022), the top's 49 minutes on 11
+threads (run 022), the partition's sign-off 40 minutes on 4 jobs and the
+top's 55 minutes on 6 jobs, 45 of them in DRC (run 022). `make -j2 signoff` runs the partition's sign-off while the
 top is built. The repair stage on the routed top is off by default (`TOP_REPAIR=1`
 runs it). `SIGNOFF_FLAGS=--record` records a closing run's figures.
 
