@@ -323,7 +323,7 @@ credits and scan, on M5, below each partition and in the middle channel)
 and on the west edge of the strip (the ring node's pins with ring_clk and
 ring_rst_n, and the ring domain's scan chain, on M4). The table below is written by ``make
 integration-figures`` (scripts/pin_table.tcl) from the routed top of run
-021. Each region's first and last pin are named, and pin order within a
+022. Each region's first and last pin are named, and pin order within a
 region follows the port's bit order.
 
 .. list-table:: Signal ports of songea_wce by side, position in um along the edge (x on north and south, y on west and east)
@@ -339,73 +339,73 @@ region follows the port's bit order.
    * - north
      - west end
      - M7
-     - 37
+     - 35
      - ``in_data[0]``
-     - ``in_data[36]``
-     - 0.336 to 5.264
+     - ``in_data[34]``
+     - 0.336 to 4.816
    * - north
      - channel east of u_part0
      - M7
-     - 70
-     - ``in_data[37]``
-     - ``in_data[106]``
-     - 188.176 to 197.520
+     - 71
+     - ``in_data[35]``
+     - ``in_data[105]``
+     - 188.624 to 197.904
    * - north
      - channel east of u_part1
      - M7
-     - 70
-     - ``in_data[107]``
+     - 71
+     - ``in_data[106]``
      - ``in_data[146]``
-     - 380.432 to 389.712
+     - 381.712 to 391.056
    * - north
      - channel east of u_part2
      - M7
-     - 70
+     - 71
      - ``in_data[147]``
-     - ``in_data[216]``
-     - 572.688 to 581.968
+     - ``in_data[217]``
+     - 574.800 to 584.144
    * - north
      - east end
      - M7
-     - 39
-     - ``in_data[217]``
+     - 38
+     - ``in_data[218]``
      - ``in_data[255]``
-     - 764.880 to 770.064
+     - 767.952 to 772.816
    * - south
      - u_part0
      - M5
      - 100
      - ``out_data[0]``
      - ``scan_out[9]``
-     - 6.444 to 168.252
+     - 6.012 to 168.684
    * - south
      - u_part1
      - M5
      - 100
      - ``out_data[64]``
      - ``scan_out[19]``
-     - 217.404 to 379.212
+     - 217.836 to 380.508
    * - south
      - channel east of u_part1
      - M5
      - 20
      - ``scan_in[40]``
      - ``scan_out[46]``
-     - 380.316 to 389.868
+     - 381.612 to 391.164
    * - south
      - u_part2
      - M5
      - 100
      - ``out_data[128]``
      - ``scan_out[29]``
-     - 390.924 to 552.732
+     - 392.220 to 554.892
    * - south
      - u_part3
      - M5
      - 100
      - ``out_data[192]``
      - ``scan_out[39]``
-     - 601.884 to 763.692
+     - 604.044 to 766.716
    * - west
      - strip
      - M4
@@ -422,18 +422,18 @@ region follows the port's bit order.
      - -
 
 Clock insertion delay at the clock ports, read from the routed top of run
-021 with sign-off's parasitics of each corner and the partition's timing
+022 with sign-off's parasitics of each corner and the partition's timing
 view of that corner, one corner a session (``make integration-figures``,
 from ``make top-clock-report``). Times are the latest rising arrival in
 ps, without derate. The partition's own insertion delay from its clock pin
-(284 ps at SS, sign-off of run 021) comes on top of the arrival at its pin.
+(292 ps at SS, sign-off of run 022) comes on top of the arrival at its pin.
 
 ======== =================== ===================== ===================
 corner   clk, registers      clk, partition pins   ring_clk, registers
 ======== =================== ===================== ===================
-SS       512.1 to 602.3      333.9 to 356.4        276.9 to 338.0
-TT       376.0 to 447.6      253.7 to 261.6        210.0 to 252.8
-FF       300.0 to 360.3      200.4 to 214.6        171.9 to 215.6
+SS       536.3 to 629.2      315.8 to 335.1        271.6 to 331.3
+TT       393.0 to 466.8      236.7 to 259.7        206.2 to 247.7
+FF       313.4 to 376.5      186.3 to 216.1        169.0 to 202.1
 ======== =================== ===================== ===================
 
 
@@ -573,9 +573,10 @@ the specification (Test).
 What was run
 ------------
 
-The figures in these notes come from run 021, in which both levels were
-built again from their floorplans at the 5:1 outline, unless another run
-is named. The last ``make signoff`` from a clean checkout was run 019. The
+The figures in these notes come from run 022, in which ``make signoff``
+built both levels again from their floorplans at the outline of the mean
+growth, unless another run is named. The top RTL changed after run 022
+(review row F27), and that change has not been through layout. The
 timing of the power handshake is read from the RTL and was not measured.
 
 .. list-table::
@@ -588,65 +589,67 @@ timing of the power handshake is read from the RTL and was not measured.
    * - the bench's runs, among them the workload, MBIST with and without an
        SRAM fault, power-down and resets (a ring reset in mid-traffic among
        them)
-     - 021
+     - 022
      - pass on the RTL and on the final netlists of both levels, in
-       sign-off
+       sign-off (13 runs at the top, one more than sign-off allows; twelve
+       since the start sequence joined the ring run)
    * - coverage and mutants
-     - 021
+     - 022
      - lines and branches 100% at both levels, surviving mutants listed in
        signoff/pending
    * - equivalence, crossings, DRC, LVS
-     - 021
+     - 022
      - pass at both levels
    * - electrical checks
-     - 021
-     - ``wce_part`` misses the slew limit on two pins by 0.9 ps,
-       ``songea_wce`` on seven pins by up to 28.8 ps, at SS
-   * - setup and hold at SS and FF
-     - 021
-     - ``wce_part`` passes (+7.2 ps, +12.3 ps). ``songea_wce`` meets setup
-       and misses hold by 8.1 ps on 22 endpoints (scan hops and scan inputs).
-   * - clock check (port registers, clock pin slew)
-     - 021
+     - 022
      - pass at both levels
+   * - setup and hold at SS and FF
+     - 022
+     - ``wce_part`` passes (+8.8 ps, +15.2 ps). ``songea_wce`` meets setup
+       (+4.5 ps) and misses hold by 9.0 ps at FF on 12 input paths.
+   * - clock check (port registers, clock pin slew)
+     - 022
+     - ``wce_part`` passes. ``songea_wce`` passes clock pin slew (40.3 ps
+       at TT) and has two of 709 port registers 59.9 ps from the mean at
+       SS, against 58.8 ps.
    * - four-state simulations of reset and power-down
-     - 021
+     - 022
      - pass, on the RTL
    * - clamp structure, UPF against the final top netlist and its DEF
-     - 021
+     - 022
      - pass (``make check-clamps``, ``make check-upf``)
    * - scan shift through all 48 chains
-     - 021
+     - 022
      - pass on the final netlists
    * - static IR drop of both rails at 1.25 times the workload power
-     - 021
-     - VDD_SW 0.560%, VDD_AO 0.985%, VSS 1.299%, each within 3% and
+     - 022
+     - VDD_SW 0.637%, VDD_AO 0.940%, VSS 1.530%, each within 3% and
        within its shares (``make check-ir``)
    * - flat timing
-     - 021
-     - fail: setup -5.7 ps and hold -4.8 ps at FF on output ports
+     - 022
+     - setup and hold pass at SS; hold -14.3 ps at FF on 14 input paths
+       (sign-off -9.0 ps)
    * - partition utilization
-     - 021
-     - 54.98%, against 54% within half a point
+     - 022
+     - 53.58%, within 54% plus or minus half a point
 
 Not run: the routed repair stage of the top, whose detailed route reworks
-the whole top, and the Vt swap stage's slew step (commit f5a5a44) through
-sign-off. No test patterns beyond the scan shift were run, and the
+the whole top. No test patterns beyond the scan shift were run, and the
 four-state simulations did not run on the netlists.
 
-Static IR drop of the top by rail, run 021 (``make check-ir``, then ``make
+Static IR drop of the top by rail, run 022 (``make check-ir``, then ``make
 ir-images``), with the partition's own drop added for VDD_SW and VSS:
 
 ======== ========== ============= ================= ==========================
 rail     top (mV)   partition     total             worst place in the top
                     (mV)
 ======== ========== ============= ================= ==========================
-VDD_AO   6.892      none          6.892 (0.985%)    the strip at the first
-                                                    channel (x 191 um)
-VDD_SW   1.274      2.649         3.923 (0.560%)    straps over u_part3's east
-                                                    end (x 759 um)
-VSS      6.258      2.837         9.095 (1.299%)    the strip below u_part3
-                                                    (x 602 um)
+VDD_AO   6.582      none          6.582 (0.940%)    the strip at the first
+                                                    channel (x 192 um)
+VDD_SW   1.148      3.310         4.458 (0.637%)    straps over u_part1's west
+                                                    end (x 204 um)
+VSS      7.211      3.497         10.708 (1.530%)   the strip at the third
+                                                    channel (x 580 um)
 ======== ========== ============= ================= ==========================
 
 Since fakeram_256x64 has a typical view only, these figures are estimates:
@@ -667,24 +670,23 @@ State of delivery
    * - item
      - state
    * - RTL, testbench, constraints, flow
-     - complete at both levels, built to GDS by make (run 021, commit
-       9e2971a). The last ``make signoff`` from a clean checkout was run 019
-       (commit 8ac62d7).
+     - complete at both levels, built to GDS by ``make signoff`` (run 022,
+       a clone of commit fad80ba). The top RTL, the bench and the flow SDC
+       changed after it (commits 6392460 and 1f245fd).
    * - UPF
      - rtl/songea_wce.upf, which ``make check-upf`` passes on the final top
-       netlist of run 021
+       netlist of run 022
    * - bump map
      - flow/bumps.csv, the map of the 773.150 x 154.630 um die, held to
        the grid and rail rules by ``make check-bumps``
    * - views, routed databases, IR results
-     - built by ``make handoff`` (tried on the databases of run 019, not
-       yet run on those of run 021). The IR results of run 021 are given
-       above.
+     - built by ``make handoff`` from the databases of run 022 in 3
+       minutes. The IR results of run 022 are given above.
    * - sign-off
-     - not signed off. ``wce_part`` misses the slew limit on two pins and
-       its utilization band. ``songea_wce`` misses hold and the slew limit,
-       and flat timing misses setup and hold on port paths, as listed in
-       signoff/pending.
+     - ``wce_part`` signs off (SIGNOFF PASS, in a release run too).
+       ``songea_wce`` does not: it misses hold at FF on input paths and
+       port-register skew on two registers, and its bench had one run too
+       many, as listed in signoff/pending.
    * - specification
-     - review rows F1 to F24 (doc/design_review.rst) give each fault with
+     - review rows F1 to F27 (doc/design_review.rst) give each fault with
        its fix and its test or run
