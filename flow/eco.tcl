@@ -34,6 +34,21 @@ proc slvt_cell {cell_name} {
   return [lindex $cells 0]
 }
 
+# swaps are dicts of instance name to {instance old_cell new_cell}
+proc apply_swaps {swaps} {
+  foreach {name swap} $swaps {
+    lassign $swap inst old_cell new_cell
+    replace_cell $inst $new_cell
+  }
+}
+
+proc undo_swaps {swaps} {
+  foreach {name swap} $swaps {
+    lassign $swap inst old_cell new_cell
+    replace_cell $inst [lindex [get_lib_cells */$old_cell] 0]
+  }
+}
+
 # Vt swaps on the cells of every setup path within the margin, round by round. The
 # flavours share their layout, so the routing stands as it is. A round that
 # takes hold at either corner below the floor is undone, and the stage stops.
@@ -80,19 +95,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   # swapped once every path is read, since a swap leaves the other paths
   # of the round pointing at timing arcs that no longer exist
-  foreach {name swap} $swaps {
-    lassign $swap inst old_cell new_cell
-    replace_cell $inst $new_cell
-  }
+  apply_swaps $swaps
   if {![dict size $swaps]} {
     puts "round $round: no cell left to swap on [llength $paths] failing paths"
     break
   }
   if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < min($hold_floor, $hold_before)} {
-    foreach {name swap} $swaps {
-      lassign $swap inst old_cell new_cell
-      replace_cell $inst [lindex [get_lib_cells */$old_cell] 0]
-    }
+    undo_swaps $swaps
     puts "round $round: [dict size $swaps] swaps undone, hold would fall below $hold_floor ps"
     break
   }
@@ -128,15 +137,9 @@ foreach line [split $slew_report "\n"] {
     }
   }
 }
-foreach {name swap} $swaps {
-  lassign $swap inst old_cell new_cell
-  replace_cell $inst $new_cell
-}
+apply_swaps $swaps
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < min($hold_floor, $hold_before)} {
-  foreach {name swap} $swaps {
-    lassign $swap inst old_cell new_cell
-    replace_cell $inst [lindex [get_lib_cells */$old_cell] 0]
-  }
+  undo_swaps $swaps
   puts "slew: [dict size $swaps] swaps undone, hold would fall below $hold_floor ps"
 } else {
   puts "slew: [dict size $swaps] drivers swapped for pins over [format %.0f $slew_limit] ps"
@@ -209,17 +212,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     puts "hold round $round: no cell left to swap on [llength [lsort -unique $candidates]] output pins of the hold paths under $hold_margin ps ($tight without the setup slack)"
     break
   }
-  foreach {name swap} $swaps {
-    lassign $swap inst old_cell new_cell
-    replace_cell $inst $new_cell
-  }
+  apply_swaps $swaps
   set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
   if {$setup_after < min($setup_margin, $setup_before) || $hold_after < $hold_before} {
-    foreach {name swap} $swaps {
-      lassign $swap inst old_cell new_cell
-      replace_cell $inst [lindex [get_lib_cells */$old_cell] 0]
-    }
+    undo_swaps $swaps
     puts "hold round $round: [dict size $swaps] swaps undone, setup [format %.1f $setup_after] ps, hold [format %.1f $hold_after] ps"
     break
   }
