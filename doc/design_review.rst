@@ -478,3 +478,13 @@ power-down simulation.
        run 022 and has not been through layout.
      - bench, ring run (the ring sequence, then the start in the first
        packet after both resets and after a ring reset alone)
+   * - F28
+     - medium
+     - The flow's sessions load both corners, so the SDC's port budgets
+       count there from one register for both corners. In run 022 that
+       register stood 30.2 ps later at FF than the one sign-off picks at FF
+       alone, and the top's flow read hold on its inputs 30 ps better than
+       sign-off (-9.0 ps at sign-off on 12 input endpoints).
+     - The flow SDC holds the core inputs 35 ps earlier; sign-off's offset
+       is 0.
+     - run 023 (hold +11.2 ps at FF, flat timing in all six sessions)

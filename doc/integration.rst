@@ -688,5 +688,5 @@ State of delivery
        port-register skew on two registers, and its bench had one run too
        many, as listed in signoff/pending.
    * - specification
-     - review rows F1 to F27 (doc/design_review.rst) give each fault with
+     - review rows F1 to F28 (doc/design_review.rst) give each fault with
        its fix and its test or run

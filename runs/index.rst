@@ -52,6 +52,9 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
                     (SIGNOFF PASS)
 022    songea_wce   closing run, hold step   +4.5 (7)  0          -9.0   0         0     119,552 (die)
                     (SIGNOFF FAIL)
+023    songea_wce   input hold offset, run   +29.6 (7) 0          +11.2  0         0     119,552 (die)
+                    022's RTL (SIGNOFF FAIL,
+                    bench run count)
 ====== ============ ======================== ========= ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.

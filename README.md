@@ -26,7 +26,11 @@ the top. Since run 022 the bench folds the start sequence into the ring
 run (twelve runs), the flow SDC holds the top's inputs 35 ps earlier to
 meet the sign-off's hold on them (commit 6392460), and the top RTL takes
 no configuration update during the ring reset (review row F27, commit
-1f245fd). None of these three has been through layout and sign-off yet.
+1f245fd). Run 023 built the top again with the flow SDC's input offset
+alone (RTL and bench of run 022) and passed setup (+29.6 ps), hold
+(+11.2 ps), the clock check, slew and flat timing at sign-off, failing only
+the bench's run count. The RTL and bench changes have not been through
+layout and sign-off yet.
 RTL freeze is declared at commit 8561dcd: an RTL change after it needs a
 reason from a report, a review or a failing test, written in its commit
 (review rows F17, F18 and F27 changed the top after it).
@@ -38,7 +42,7 @@ Figures come from run 022 (commit fad80ba) unless another run is named.
 | target | required | measured | source |
 |---|---|---|---|
 | core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +8.8 ps; top +4.5 ps | run 022 sign-off |
-| hold at FF and SS | >= 0 | partition +15.2 ps; top -9.0 ps at FF (12 input endpoints) | run 022 sign-off |
+| hold at FF and SS | >= 0 | partition +15.2 ps; top -9.0 ps at FF (12 input endpoints), +11.2 ps in run 023 | run 022 and 023 sign-off |
 | throughput, 32 tracks | >= 5,400 Mb/s | 5,442.2 Mb/s | bench, workload run |
 | track interval | <= 320 cycles | 320 cycles | bench, workload run |
 | bench runs | all pass, at most 12 runs | partition 15 of 15, top 17 of 17 with 13 runs (12 since commit 1f245fd, not yet signed off); gatesim partition 24 of 24, top 26 of 26 | run 022 sign-off |
@@ -54,11 +58,11 @@ Figures come from run 022 (commit fad80ba) unless another run is named.
 | static IR drop, both levels | 3% at 1.25 x workload power | VDD_SW 0.637%, VDD_AO 0.940%, VSS 1.530% (top and partition shares within 2.25% and 0.75%) | run 022 |
 | slew, capacitance, fanout | library limits | pass at both levels | run 022 sign-off |
 | DRC, LVS | clean | both levels pass sign-off's DRC and LVS | run 022 sign-off |
-| clock skew at port registers | 5% of the period (58.8 ps) | partition 19.9 ps; top 59.9 ps, 2 of 709 over | run 022 sign-off |
+| clock skew at port registers | 5% of the period (58.8 ps) | partition 19.9 ps; top 59.9 ps, 2 of 709 over (run 023 passes) | run 022 and 023 sign-off |
 | clock pin slew at TT | 60 ps | partition 46.9 ps; top 40.3 ps | run 022 sign-off |
 | four-state simulations | no unknown after reset or past a clamp | pass | run 022 |
 | clamp structure, UPF | every partition output clamped | pass on the final top netlist | run 022 |
-| flat timing | agrees with sign-off | setup +4.3 ps and hold +7.8 ps at SS; hold -14.3 ps at FF on 14 input endpoints (sign-off -9.0 ps) | run 022 |
+| flat timing | agrees with sign-off | run 022: setup +4.3 ps and hold +7.8 ps at SS, hold -14.3 ps at FF on 14 input endpoints (sign-off -9.0 ps); run 023: pass in all six sessions | run 022 and 023 |
 
 ## What is closed and what is open
 
@@ -75,14 +79,16 @@ utilization band (run 022); the top's setup and slew (run 022); the UPF
 and its check; the hand-off views of run 022 (`make handoff`); the
 project's own checks, each with a run on a bad input.
 
-Open, with their figures in signoff/pending and in run 022's record: the
-top's hold at FF on input paths, which the flow read 30 ps better than
-sign-off and which the flow SDC's input offset is to take; the top's
-port-register skew (1.1 ps over on two registers); the bench's run count
-and the configuration update during the ring reset, both mended in the
-RTL and bench after run 022; flat timing at FF on the same input paths;
-the surviving mutants, each with its reason or proof. Release 1.0 waits
-for a top that signs off.
+Open, with their figures in signoff/pending and in the records of runs
+022 and 023: the top's hold at FF on input paths, which the flow read
+30 ps better than sign-off and which the flow SDC's input offset took in
+run 023; the top's port-register skew (1.1 ps over on two registers in
+run 022, passing in run 023, with no flow step aimed at it); the bench's
+run count and the configuration update during the ring reset, both mended
+in the RTL and bench after run 022; flat timing at FF on the same input
+paths (passing in run 023); the surviving mutants, each with its reason
+or proof. The top must be built once more from synthesis at the current
+commit and signed off by `make signoff`. Release 1.0 waits for that.
 
 ## Use
 
