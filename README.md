@@ -106,8 +106,7 @@ make handoff                             # hand-off views of both levels in buil
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit 7aa1c1b in 19 minutes
-beside a detailed route of 10 threads (21 steps: lock, model self-test, kit views, vector
+`bash .ci/run` passed on a clean clone of commit 40cb20b in 16 minutes (21 steps: lock, model self-test, kit views, vector
 cases, function checks of both levels with the bench's runs and coverage,
 the top's mutants, the partition flow through global placement with its
 checks, early sign-off of both levels, the floorplan, bump and clamp checks
