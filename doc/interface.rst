@@ -137,6 +137,17 @@ asserted, and ``out_data`` is undefined after a core reset until the lane's
 first byte. The write driver must reset its lane buffers and its credit
 state with ``rst_n``.
 
+After a core reset alone, with the ring node out of reset, the request
+toggle can stand at 1 while the reset has cleared the acknowledge, and the
+clk domain then takes the held configuration again without a new transfer.
+The core reset synchroniser releases the clk logic at edge 3 after
+``rst_n`` rises, and both stages of the request synchroniser are held in
+reset until then. An update is therefore taken at edge 6 at the earliest,
+and a request that stands when the reset ends is taken exactly there, with
+the count loaded at edge 7. Credits sampled at edge 7 or before are always
+lost. With the toggle at 0, the first update is the one that the ring sends
+when it sees the copy invalid, some ring_clk cycles later.
+
 Power interface
 ~~~~~~~~~~~~~~~
 
