@@ -775,6 +775,7 @@ module wce_tb;
   logic [3:0]   drive_lane_valid;
   logic [3:0]   drive_last;
   logic [31:0]  drive_credit;
+  logic [31:0]  credit_burst;
 
   always @(negedge clk) begin
     in_valid = drive_valid;
@@ -782,7 +783,7 @@ module wce_tb;
     in_track = drive_track;
     in_lane_valid = drive_lane_valid;
     in_last = drive_last;
-    out_credit = drive_credit;
+    out_credit = drive_credit | credit_burst;
   end
 
   // formatter
@@ -2043,6 +2044,87 @@ module wce_tb;
     queue_all(6, 1'b1);
     wait_drained(20000, "late credits");
     check_counters("late credits");
+
+    // credits returned at edges 1 to 12 after a core reset alone, of which only those from edge 8 on count. Whether
+    // the request toggle stands at the reset is not seen at the ports, and each write moves it, so the round is
+    // repeated until one has every lane at the limit
+    begin
+      string what;
+      int credit;
+      int reached;
+      what = "credits at edges 1 to 12 after a core reset alone";
+      credit = 4;
+      reached = 0;
+      for (int round = 0; round < 4; round++) begin
+        int opened;
+        int least;
+        int most;
+        int over;
+        int first_over;
+        ring_write(LANE_CREDIT, 8'(credit));
+        ring_wait(24);
+        credit_mode = CREDIT_HOLD;
+        opened = -1;
+        fork
+          core_reset(8);
+          begin
+            wait (rst_n === 1'b0);
+            wait (rst_n === 1'b1);
+            // driven at once as well, since rst_n can rise after the falling edge before edge 1
+            credit_burst = '1;
+            out_credit = '1;
+            for (int edge_number = 1; edge_number <= 24; edge_number++) begin
+              @(posedge clk);
+              if (edge_number == 12) credit_burst = '0;
+              @(negedge clk);
+              if (opened < 0 && pwr_off_ack === 1'b0) opened = edge_number;
+            end
+          end
+        join
+        // edge count against the clamps
+        if (opened != 22) begin
+          fail($sformatf("%s: the clamps opened at edge %0d after rst_n rises, not at edge 22", what, opened));
+        end
+        // the lane rule allows every credit returned, and the bytes below are held to the tighter limit
+        credit_limit = credit + 12;
+        wait_ready(3000, what);
+        queue_all(3, 1'b1);
+        wait_cycles(1400);
+
+        // bytes per lane
+        least = outstanding[0];
+        most = outstanding[0];
+        over = 0;
+        first_over = -1;
+        for (int t = 0; t < TRACKS; t++) begin
+          if (outstanding[t] < least) least = outstanding[t];
+          if (outstanding[t] > most) most = outstanding[t];
+          if (outstanding[t] > credit + 5) begin
+            over++;
+            if (first_over < 0) first_over = t;
+          end
+        end
+        $display("%s, round %0d: lanes sent %0d to %0d bytes", what, round, least, most);
+        if (over > 0) begin
+          fail($sformatf("%s: lane %0d sent %0d bytes with LANE_CREDIT %0d, but only the credits from edge 8 on may count, so at most %0d (round %0d, %0d lanes over)",
+                         what, first_over, outstanding[first_over], credit, credit + 5, round, over));
+        end
+        if (least < credit) begin
+          fail($sformatf("%s: a lane sent only %0d bytes with LANE_CREDIT %0d (round %0d)", what, least, credit, round));
+        end
+        if (least != most) begin
+          fail($sformatf("%s: lanes sent from %0d to %0d bytes, though they share one load (round %0d)", what, least, most, round));
+        end
+        if (least == credit + 5 && most == credit + 5) reached++;
+        credit_mode = CREDIT_PROMPT;
+        wait_drained(8000, "credits");
+        check_counters("credits");
+      end
+      if (reached == 0) begin
+        fail($sformatf("%s: no round sent %0d bytes on every lane, as a request that stands through the reset gives, so the check is inconclusive",
+                       what, credit + 5));
+      end
+    end
   endtask
 
   task automatic run_ring();
@@ -2528,6 +2610,7 @@ module wce_tb;
     drive_lane_valid = '0;
     drive_last = '0;
     drive_credit = '0;
+    credit_burst = '0;
     in_valid = 1'b0;
     in_data = '0;
     in_track = '0;
