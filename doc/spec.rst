@@ -1015,6 +1015,26 @@ the bench and the reset synchroniser then disagreed about that edge, which
 failed the run on the ``trk_room`` rule. The listed run uses seed 1, which
 passes, and the task has not been changed.
 
+Credits after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The credits run requires the lanes to take LANE_CREDIT at the load after a
+core reset and never from a later write or a ring reset, and it returns
+credits late. It ends with four rounds, each a write of LANE_CREDIT as 4
+followed by a core reset alone. Every ``out_credit`` bit is high at edges 1
+to 12 after ``rst_n`` rises, and the write driver then holds its credits
+while every track has 32 bytes to send. A configuration that stands through
+the reset is taken at edge 6 and the counts are loaded at edge 7 (Write
+driver interface), so only the credits of edges 8 to 12 can count. Each lane
+may send at least 4 and at most 9 bytes, and all lanes the same number. The
+request toggle's value at the reset is not visible at the ports, but each
+write moves it, and at least one round must give 9 bytes on every lane, or
+the run fails as inconclusive. The edges are counted from the first clk edge
+after ``rst_n`` rises, and each round also requires the clamps to open at
+edge 22. With seed 1 the rounds give 9, 4, 9 and 4 bytes on the RTL. With
+the case top_013 of check-mutants they give 10, 4, 10 and 4, and the run
+fails on the limit of 9 bytes and as inconclusive.
+
 Checks of the checks
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1110,16 +1130,16 @@ songea_wce 2   ``cw_track`` of partition 0     proofs top_002     left: no outpu
                                                                   while the packer works would
                                                                   carry the change into the buffer
                                                                   address
-songea_wce 13  stage 1 of the configuration    top bench, run     caught in run 022; survives in
-               request synchroniser not reset  resets             run 024, after the fix of review
-                                                                  row F27 and the twelve-run
-                                                                  bench. Read from the RTL, stage
-                                                                  1 follows the ring's request
-                                                                  through a core reset, so after a
-                                                                  core reset alone the clk side
-                                                                  takes a pending configuration
-                                                                  one cycle earlier. No test or
-                                                                  proof yet
+songea_wce 13  stage 1 of the configuration    top bench, run     caught, since a configuration
+               request synchroniser not reset  credits            that stands through a core reset
+                                                                  alone is then taken at edge 5 and
+                                                                  the credit returned at edge 7
+                                                                  counts, so each lane sends 10
+                                                                  bytes where the RTL sends 9. The
+                                                                  resets run caught it in run 022
+                                                                  but no longer in run 024, after
+                                                                  the fix of review row F27 and the
+                                                                  twelve-run bench
 songea_wce 95  ring's ``fresh`` cleared in     top bench, run     caught, with the start carried
                every cycle after its reset     ring               by the ring's first update, so
                                                                   ``in_ready`` never rises before
