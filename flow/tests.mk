@@ -13,6 +13,10 @@ TEST_VERILATOR = env -u LIBS verilator --binary --timing --timescale 1ns/1ps -Wn
 MUTANT_CASES = $(sort $(dir $(wildcard tests/cases/mutants/*/plusargs)))
 PROOF_CASES = $(sort $(dir $(wildcard tests/cases/mutants/*/proof.tcl)))
 
+# an undecided proof is kept in its case as attempt.tcl, which prove-mutants
+# leaves out; PROOF_SCRIPT=attempt.tcl on one case's result target runs it
+PROOF_SCRIPT ?= proof.tcl
+
 .PHONY: check-part-ports check-dist-drain-bad check-reset-bad check-mutants prove-mutants prove-mutants-bad
 
 # copy of the RTL with one case's patch, and the bench built on it: the top's
@@ -86,7 +90,7 @@ rm -rf $(2) && mkdir -p $(2)/rtl && cp $(TEST_RTL) $(2)/rtl/ && \
   for patch in $(1)/*.patch; do patch -s -d $(2)/rtl -p1 < $$patch || exit 1; done && \
   if diff -q -r rtl $(2)/rtl > /dev/null; then echo "$(1): the patch changes nothing"; exit 1; fi && \
   (cd $(2) && GOLD=$(CURDIR)/rtl GATE=rtl CASE=$(CURDIR)/$(1) timeout $(CHECK_TIMEOUT) \
-    yosys -q -l proof.log -c $(CURDIR)/$(1)/proof.tcl > /dev/null 2>&1)
+    yosys -q -l proof.log -c $(CURDIR)/$(1)/$(PROOF_SCRIPT) > /dev/null 2>&1)
 endef
 
 prove-mutants: $(foreach case,$(PROOF_CASES),$(TESTS)/proofs/$(notdir $(case:/=))/result)

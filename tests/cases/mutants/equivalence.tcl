@@ -53,6 +53,20 @@ foreach side {gold gate} {
     }
   }
   yosys opt_clean
+
+  # match points at the ports, the register outputs and the nets named in
+  # also_matched only. equiv_simple then proves each register's input cone
+  # in one call, in place of one call for every named net of the analysers'
+  # and scorers' trees
+  if {[info exists registers_only]} {
+    yosys select -set hidden w:* x:* %d t:*dff* %x:+\[Q\] t:*dff* %d %d
+    if {[info exists also_matched]} {
+      foreach pattern $also_matched {
+        yosys select -set hidden @hidden w:$pattern %d
+      }
+    }
+    yosys rename -hide @hidden
+  }
   yosys rename -top $side
   yosys design -stash $side
 }
