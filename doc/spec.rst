@@ -1087,8 +1087,8 @@ wce_part 1     run across the joint of         proof part_001     no output of `
 wce_part 4     bit 4 of scorer 6's path        proof part_004     no output of ``wce_score``
                                                                   changes, since no select, head or
                                                                   valid compare reads that bit
-wce_part 23    reset value of row 7's word 6   none               left, since every search writes
-               (bit 23, a run length bit)                         row r in cycle 4 + r before a
+wce_part 23    reset value of row 7's word 6   proof part_023,    left, since every search writes
+               (bit 23, a run length bit)      not run            row r in cycle 4 + r before a
                                                                   batch reads it, row 7 is also
                                                                   read for batches 60 to 63, which
                                                                   hold no valid path, and a slot
@@ -1101,17 +1101,17 @@ wce_part 103   pending probe, stored blocks    partition bench,   caught
                                                run sweep
 wce_part 104   window probe of the block       partition bench,   caught
                written in a slot's last cycle  run sweep
-wce_part 105   ``hold_a_load`` in every cycle  none               left, since ``summary_a`` then
-               of a search                                        differs only in cycle 4 and, in
+wce_part 105   ``hold_a_load`` in every cycle  proof part_105,    left, since ``summary_a`` then
+               of a search                     undecided          differs only in cycle 4 and, in
                                                                   the first search after a reset,
                                                                   in cycle 2, where the scorers'
                                                                   batch lies past the last path
                                                                   and the depth-1 combiners do not
                                                                   read it
-wce_part 108   row 3's clock gate not opened   none               left, like 23
-               by the reset
-wce_part 109   analyser 4's stage-1 gate open  none               left, since the loads after each
-               in every cycle out of reset                        read are unchanged, the first
+wce_part 108   row 3's clock gate not opened   proof part_108,    left, like 23
+               by the reset                    undecided
+wce_part 109   analyser 4's stage-1 gate open  proof part_109,    left, since the loads after each
+               in every cycle out of reset     not run            read are unchanged, the first
                and shut in it                                     cycle after a reset overwrites
                                                                   the stage, and a search of one or
                                                                   two blocks holds other summaries
@@ -1187,6 +1187,52 @@ million clauses and stayed undecided at a limit of 40 minutes, so 23,
 105, 108 and 109 have no proof. The proof would have to reach from the
 commit in cycle 39 back to compare-select's restart in cycle 7, through
 both copies of the scorers.
+
+Smaller cones were tried next, each with the latch model and ``scan_en``
+held at 0, and none of the four was decided. Each case keeps its mutant as
+a patch and its proof as attempt.tcl, which ``make prove-mutants`` leaves
+out. ``make build/tests/proofs/part_105/result PROOF_SCRIPT=attempt.tcl``
+runs one.
+
+For 105 the slot control, the eight analysers and the 16 scorers were
+joined, with the path state's read of ``summary_a`` in ``first_phase`` as
+an output. The harness also matches ``summary_a`` outside cycles 2 and 4
+as a net of its own, which adds a claim to the proof and lets the
+induction assume it. With every named net matched and the path state still
+in the harness, ``equiv_simple`` took 14 minutes for 85,219 cells and the
+induction at depth 4 was undecided at its limit of 30 minutes. With only
+the ports and the register outputs matched (``registers_only`` in
+equivalence.tcl), ``equiv_simple`` took 2 minutes for 4,016 cells and the
+induction at depth 3 was stopped undecided after 13 minutes. One analyser
+with the two scorers that read it (analyser_scorers.v, analyser 0) takes
+about 530,000 clauses for each step. At depth 4 its induction failed steps
+1 and 2, as expected, and was stopped undecided in step 3 after 15
+minutes. At depth 3 it was undecided in step 3, with 2.1 million clauses,
+at its limit of 15 minutes. A proof of 105 would need this for each of the
+eight analysers. The induction has to show that a summary loaded again in
+every cycle from a chunk that does not change stays the same, which asks
+the solver to compare the analyser's whole tree across two cycles.
+
+For 109 the same harness with analyser 4 keeps each summary as the path
+state stores it, ``summary_a`` as it stands in a search of three blocks,
+and the scores of cycles 7 to 38 of a search. Its depth-1 read needs an
+induction about 30 cycles deep, since a slot of the induction may be
+active in cycle 0 without a start, which no run reaches. This case was not
+run. For 108 and 23, state_scorers.v joins the slot control, the path
+state and the scorers, with the joins matched so that both copies of the
+changed row load the same words. The scores of cycles 7 to 38 of a search
+would then follow from inductions 18 and 30 cycles deep on their cone. The
+first step of 108, an induction at depth 4 over 2,744 cells, was undecided
+in its fourth step, with 13 million clauses, at a limit of 14 minutes. The
+case of 23 was not run.
+
+All three take select_commit.tcl as their last step, which would show by
+an induction 36 cycles deep that compare-select and the commit read the
+scores and heads only in cycles 7 to 38 of a search. Its harness gives no
+valid path a score of 3fff, since a scorer gives one at most 16,305, which
+is read from the RTL and not proved. Run on its own, it took about 187,000
+clauses for each step and was undecided in step 32 of 36, with 6.2 million
+clauses, at its limit of 20 minutes.
 
 A proof takes the clock gate as an AND of clock and enables, the same in
 both designs, and formalff -declockgate gives each gated register its
