@@ -1175,8 +1175,10 @@ songea_wce 102 ``entry_load`` of partition 1   proof top_102      left: no outpu
 ============== =============================== ================== =================================
 
 The reasons for the survivors without a proof are read from the RTL and
-are not proved. The draws' own proofs did not decide part_001 and part_004 within their
-time in run 021, and did decide both in run 022.
+are not proved. Sign-off's own proofs of its draw did not decide wce_part
+1 and 4 within their time in runs 021, 024 and 025 and decided both in run
+022, so sign-off counts them as survivors in those runs, while the proofs
+part_001 and part_004 of ``make prove-mutants`` decide them.
 
 A proof of wce_part 23 was tried on the search path (slot control, path
 state, the 16 scorers, compare-select and commit), with the scorers and
