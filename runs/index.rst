@@ -60,6 +60,12 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
 024    songea_wce   closing run, routed      +17.1 (7) 0          +10.2  0         0     119,552 (die)
                     repair, port skew stage
                     (SIGNOFF PASS)
+025    wce_part     closing run from an      +8.8 (7)  0          +15.2  0         0     19,672 (die)
+                    empty build folder
+                    (SIGNOFF PASS)
+025    songea_wce   closing run from an      +15.8 (7) 0          +10.1  0         0     119,552 (die)
+                    empty build folder
+                    (SIGNOFF PASS)
 ====== ============ ======================== ========= ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.

@@ -7,62 +7,62 @@ search, and sends the codewords to the write driver as 32 byte lanes. It is
 built in ASAP7 for an 850 MHz core clock, as an always-on top `songea_wce`
 and four copies of the partition `wce_part` on a switched rail.
 
-![routed top](runs/images/024_songea_wce_route.png)
+![routed top](runs/images/025_songea_wce_route.png)
 
-The picture is the routed top of run 024: signal and clock wires in the
+The picture is the routed top of run 025: signal and clock wires in the
 strip and the channels below and between the four partitions, with the
 supply grid and fill hidden.
 
-**Status: Release 1.0, signed off at commit 0a4de71.** Run 024 built both levels with `make signoff`
-in a clone of commit 8da5fff (the partition's stages unchanged since run
-022, the top from synthesis), at the outline of 773.150 x 154.630 um
-(119,552 um2). Both levels give SIGNOFF PASS: `wce_part` with 27 checks
-passed, `songea_wce` with 29, each with its figures recorded in
-runs/signoff.csv (commit 0a4de71). Every check of the project's own passed in the
-same run: the final floorplan, the bump map, the clamps, the scan shift on
-the final netlists, both four-state simulations, flat timing in all six
-sessions, the SLVT share, the IR drop of both rails and the UPF. The release runs
-(`signoff run signoff/NAME.toml --release`, each in its own folder) at
-commit 0a4de71 gave SIGNOFF PASS for `wce_part` (28 checks passed) and for
-`songea_wce` (30 checks passed). Note that the build folder of run 024
-kept the partition's stages of run 022 by content key, which ran again
-from the Vt swap stage with the same swaps and figures, and that no `make
-signoff` from an empty build folder has been run at the release commit.
-The commits after 0a4de71 change documents and signoff/pending only.
+**Status: signed off at commit 94c28ae (run 025); Release 1.0 stands at commit 0a4de71.**
+Run 025 built both levels with `make signoff` in a clone of commit
+94c28ae whose build folder began empty (the partition's stages and the
+top's synthesis made first by `make part-final top-synth` at commit 056c139
+in the same folder, with the same inputs), at the outline of 773.150 x
+154.630 um (119,552 um2). Both levels give SIGNOFF PASS: `wce_part` with
+27 checks passed, `songea_wce` with 29, each with its figures recorded in
+runs/signoff.csv. Every check of the project's own passed in the same
+run: the final floorplan, the bump map, the clamps, the scan shift on the
+final netlists, both four-state simulations, flat timing in all six
+sessions, the SLVT share, the IR drop of both rails and the UPF. Commit
+94c28ae adds the credits run's check after a core reset alone to the
+bench and changes no RTL, constraint or flow script since run 024, whose
+figures it repeats within the detailed router's variation. The release
+runs (`signoff run signoff/NAME.toml --release`) were made at commit
+0a4de71 on run 024's databases and have not been run again at 94c28ae.
 RTL freeze is declared at commit 8561dcd: an RTL change after it needs a
 reason from a report, a review or a failing test, written in its commit
 (review rows F17, F18 and F27 changed the top after it).
 
 ## Targets and results
 
-Figures come from run 024 (commit 8da5fff) unless another run is named.
+Figures come from run 025 (commit 94c28ae) unless another run is named.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +8.8 ps; top +17.1 ps | run 024 sign-off |
-| hold at FF and SS | >= 0 | partition +15.2 ps; top +10.2 ps at FF | run 024 sign-off |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +8.8 ps; top +15.8 ps | run 025 sign-off |
+| hold at FF and SS | >= 0 | partition +15.2 ps; top +10.1 ps at FF | run 025 sign-off |
 | throughput, 32 tracks | >= 5,400 Mb/s | 5,442.2 Mb/s | bench, workload run |
 | track interval | <= 320 cycles | 320 cycles | bench, workload run |
-| bench runs | all pass, at most 12 runs | partition 15 of 15, top 16 of 16 in 12 runs; gatesim 24 of 24 at each level | run 024 sign-off |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | run 024 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 85%; top 93.3% and 90% (survivors and their proofs in signoff/pending) | run 024 sign-off |
-| cells (estimates) | about 25,000 a partition, 12,000 top | partition 52,268 synthesized; top 16,158 synthesized, 28,218 placed; 208,724 at all levels | run 024 |
-| die outline | 5:1, at most 121,200 um2 | 773.150 x 154.630 um, 5.000:1, 119,552 um2 | run 024 sign-off (goals) |
-| partition utilization | 54% within half a point | 53.58% routed | run 022, unchanged in 024 |
+| bench runs | all pass, at most 12 runs | partition 15 of 15, top 16 of 16 in 12 runs; gatesim 24 of 24 at each level | run 025 sign-off |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | run 025 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%; top 96.7% and 90% (survivors and their proofs in signoff/pending) | run 025 sign-off |
+| cells (estimates) | about 25,000 a partition, 12,000 top | partition 52,268 synthesized; top 16,158 synthesized, 28,218 placed; 208,724 at all levels | run 025 |
+| die outline | 5:1, at most 121,200 um2 | 773.150 x 154.630 um, 5.000:1, 119,552 um2 | run 025 sign-off (goals) |
+| partition utilization | 54% within half a point | 53.58% routed | run 025 (as in runs 022 and 024) |
 | channels | <= 12 um | 10.044 um | run 022 |
-| SLVT share | <= 25% | 9.16% of 306,730 cells (partition counted four times) | run 024 |
+| SLVT share | <= 25% | 9.16% of 306,730 cells (partition counted four times) | run 025 |
 | scan chains | <= 800 flops | partition 10 x 657; top 7 x 733 on clk, 1 x 121 on ring_clk | run 019 |
-| scan shift | every chain shifts | all 48 chains shift on the final netlists | run 024 |
-| static IR drop, both levels | 3% at 1.25 x workload power | VDD_SW 0.637%, VDD_AO 0.927%, VSS 1.591% (top and partition shares within 2.25% and 0.75%) | run 024 |
-| slew, capacitance, fanout | library limits | pass at both levels | run 024 sign-off |
-| DRC, LVS | clean | both levels pass sign-off's DRC and LVS | run 024 sign-off |
-| clock skew at port registers | 5% of the period (58.8 ps) | partition 19.9 ps; top 52.8 ps | run 024 sign-off |
-| clock pin slew at TT | 60 ps | partition 46.9 ps; top 37.8 ps | run 024 sign-off |
-| four-state simulations | no unknown after reset or past a clamp | pass, on the RTL | run 024 |
-| clamp structure, UPF | every partition output clamped | pass on the final top netlist | run 024 |
-| flat timing | agrees with sign-off | pass in all six sessions: setup +8.8 ps at SS, hold +7.4 ps at FF | run 024 |
+| scan shift | every chain shifts | all 48 chains shift on the final netlists | run 025 |
+| static IR drop, both levels | 3% at 1.25 x workload power | VDD_SW 0.637%, VDD_AO 0.927%, VSS 1.591% (top and partition shares within 2.25% and 0.75%) | run 025 |
+| slew, capacitance, fanout | library limits | pass at both levels | run 025 sign-off |
+| DRC, LVS | clean | both levels pass sign-off's DRC and LVS | run 025 sign-off |
+| clock skew at port registers | 5% of the period (58.8 ps) | partition 19.9 ps; top 52.8 ps | run 025 sign-off |
+| clock pin slew at TT | 60 ps | partition 46.9 ps; top 38.2 ps | run 025 sign-off |
+| four-state simulations | no unknown after reset or past a clamp | pass, on the RTL | run 025 |
+| clamp structure, UPF | every partition output clamped | pass on the final top netlist | run 025 |
+| flat timing | agrees with sign-off | pass in all six sessions: setup +8.8 ps at SS, hold +6.9 ps at FF | run 025 |
 
-The top's power reads 128.1 mW at workload (run 024): each partition counts
+The top's power reads 128.1 mW at workload (runs 024 and 025): each partition counts
 with the 25.14 mW of its own run and each SRAM with 3 mW above its Liberty
 power, so the top's own cells take 5.8 mW. Figures that rest on the SRAM's
 typical-only view are estimates.
@@ -78,22 +78,25 @@ branch coverage; constraints for every mode; the flow of both levels
 from synthesis to GDS and timing views, with a repair stage on the routed
 top, a Vt swap stage that also swaps for slew and for hold, and a port
 skew stage at the top; the top's planned clock tree; sign-off of both
-levels (run 024); the UPF and its check; the hand-off views
+levels (runs 024 and 025); the UPF and its check; the hand-off views
 (`make handoff`); the project's own checks, each with a run on a bad
 input.
 
 Open: the surviving mutants, listed in signoff/pending with their
-reasons (wce_part 23, 105, 108 and 109 without a proof; songea_wce 13,
-caught in run 022 and surviving in run 024, not yet analysed; songea_wce
-2, 98 and 102 proved with `scan_en`, and for 98 `bist_en`, held at 0); the cost
-of the routed repair stage, whose detailed route of 281 nets took 43
-minutes, since the router's markers next to the new buffers stood through
-its first three passes over the whole top; the tree stage's branch to u_obuf0's SRAM, whose long wire made the
-routed repair necessary (review row F29); the port budgets of the flow's
-two-corner sessions, which count from one reference register for both
-corners and are met through an input offset and the outputs' exclusion
-from hold repair rather than a reference per corner (review rows F28 and
-F30). Figures that rest on the SRAM's typical-only view are estimates.
+reasons (wce_part 23, 105, 108 and 109 without a proof after two
+attempts, the second on smaller cones whose inductions stayed undecided;
+songea_wce 2, 98 and 102 proved with `scan_en`, and for 98 `bist_en`,
+held at 0); the cost of the routed repair stage, whose detailed route of
+281 local nets took 42.5 minutes in run 025, since the router's markers
+stand near 1,000 through its first three passes over the whole top, for
+a cause not yet found (run 025's record); the tree stage's branch to
+u_obuf0's SRAM, whose long wire made the routed repair necessary (review
+row F29); the port budgets of the flow's two-corner sessions, which
+count from one reference register for both corners and are met through
+an input offset and the outputs' exclusion from hold repair rather than
+a reference per corner (review rows F28 and F30); the release runs at the
+commit of run 025. Figures that rest on the SRAM's typical-only view are
+estimates.
 
 ## Use
 
@@ -111,7 +114,7 @@ make handoff                             # hand-off views of both levels in buil
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit 74a84ec in 16 minutes (21 steps: lock, model self-test, kit views, vector
+`bash .ci/run` passed on a clean clone of commit 21a002d in 15 minutes (21 steps: lock, model self-test, kit views, vector
 cases, function checks of both levels with the bench's runs and coverage,
 the top's mutants, the partition flow through global placement with its
 checks, early sign-off of both levels, the floorplan, bump and clamp checks
@@ -120,13 +123,15 @@ partition's scan-stitched global placement and leaves out the repair stage
 (`make ci-place`). The top's mutants are the longest step (977 s).
 
 `make signoff` runs for hours: the partition's detailed routing alone
-took 39 minutes on 10 threads (run 022), the top's 64 minutes on 11
-threads beside the partition's sign-off (run 024), the partition's
-sign-off 23 minutes on 6 jobs and the top's 50 minutes on 6 jobs, 49 of
-them in DRC (run 024). `make -j2 signoff` runs the partition's sign-off while the
+took 39 minutes on 10 threads (run 022), the top's 64 to 69 minutes on
+11 threads beside the partition's sign-off (runs 024 and 025), the
+partition's sign-off 23 to 31 minutes on 6 jobs and the top's 47 to 50
+minutes on 6 jobs, most of them in DRC (runs 024 and 025). Run 025, from
+an empty build folder, took about five hours in all. `make -j2 signoff` runs the partition's sign-off while the
 top is built. The repair stage on the routed top passes a database that
 meets setup and hold through unchanged (`TOP_REPAIR=0` leaves it out); in
-run 024 its detailed route of 281 nets took 43 minutes on 11 threads. `SIGNOFF_FLAGS=--record` records a closing run's figures.
+runs 024 and 025 its detailed route of 281 nets took 43 minutes on 11
+threads. `SIGNOFF_FLAGS=--record` records a closing run's figures.
 
 `build/` holds every result and may be a link to a cache folder. Each stage
 writes a database and runs again only when the content of its inputs, its
