@@ -130,7 +130,19 @@ UPF                     pass on the final top netlist
 
 ``make prove-mutants`` and ``make prove-mutants-bad`` passed at commit
 21a002d (26 minutes beside the run), and ``make check-mutants`` was run
-for the case top_013 alone at commit 88a8682. No release run
-(``--release``) was made on this run's databases, and the hand-off views
-in build/handoff are still those of run 024. The picture of the routed
+for the case top_013 alone at commit 88a8682. The hand-off views in
+build/handoff are still those of run 024. The picture of the routed
 top is runs/images/025_songea_wce_route.png.
+
+Release
+-------
+
+``signoff run signoff/NAME.toml --release`` at both levels, each in its
+own folder, in a clone of commit 9fb03e4 (the commit that recorded this
+run's figures) with run 025's build folder, beside CI::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS wce_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The top's release run was stopped unfinished at the end of the session,
+with 25 checks passed and DRC and mutants still running.

@@ -28,7 +28,11 @@ sessions, the SLVT share, the IR drop of both rails and the UPF. Commit
 bench and changes no RTL, constraint or flow script since run 024, whose
 figures it repeats within the detailed router's variation. The release
 runs (`signoff run signoff/NAME.toml --release`) were made at commit
-0a4de71 on run 024's databases and have not been run again at 94c28ae.
+0a4de71 on run 024's databases. On run 025's databases, at commit
+9fb03e4, the partition's release run gave SIGNOFF PASS (28 checks passed,
+record compared); the top's release run was stopped unfinished at the end
+of the session, after 25 checks had passed and before DRC and mutants
+had ended.
 RTL freeze is declared at commit 8561dcd: an RTL change after it needs a
 reason from a report, a review or a failing test, written in its commit
 (review rows F17, F18 and F27 changed the top after it).
@@ -94,8 +98,8 @@ u_obuf0's SRAM, whose long wire made the routed repair necessary (review
 row F29); the port budgets of the flow's two-corner sessions, which
 count from one reference register for both corners and are met through
 an input offset and the outputs' exclusion from hold repair rather than
-a reference per corner (review rows F28 and F30); the release runs at the
-commit of run 025. Figures that rest on the SRAM's typical-only view are
+a reference per corner (review rows F28 and F30); the top's release run
+on run 025's databases. Figures that rest on the SRAM's typical-only view are
 estimates.
 
 ## Use
@@ -114,7 +118,7 @@ make handoff                             # hand-off views of both levels in buil
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit 21a002d in 15 minutes (21 steps: lock, model self-test, kit views, vector
+`bash .ci/run` passed on a clean clone of commit 9fb03e4 in 23 minutes, beside two sign-off runs (21 steps: lock, model self-test, kit views, vector
 cases, function checks of both levels with the bench's runs and coverage,
 the top's mutants, the partition flow through global placement with its
 checks, early sign-off of both levels, the floorplan, bump and clamp checks
