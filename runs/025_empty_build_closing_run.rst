@@ -145,4 +145,4 @@ run's figures) with run 025's build folder, beside CI::
    SIGNOFF PASS wce_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 The top's release run was stopped unfinished at the end of the session,
-with 25 checks passed and DRC and mutants still running.
+with 26 checks passed (mutants included) and DRC still running.

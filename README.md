@@ -31,7 +31,7 @@ runs (`signoff run signoff/NAME.toml --release`) were made at commit
 0a4de71 on run 024's databases. On run 025's databases, at commit
 9fb03e4, the partition's release run gave SIGNOFF PASS (28 checks passed,
 record compared); the top's release run was stopped unfinished at the end
-of the session, after 25 checks had passed and before DRC and mutants
+of the session, after 26 checks had passed, with DRC still running
 had ended.
 RTL freeze is declared at commit 8561dcd: an RTL change after it needs a
 reason from a report, a review or a failing test, written in its commit
