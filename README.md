@@ -31,8 +31,7 @@ runs (`signoff run signoff/NAME.toml --release`) were made at commit
 0a4de71 on run 024's databases. On run 025's databases, at commit
 9fb03e4, the partition's release run gave SIGNOFF PASS (28 checks passed,
 record compared); the top's release run was stopped unfinished at the end
-of the session, after 26 checks had passed, with DRC still running
-had ended.
+of the session, after 26 checks had passed, with DRC still running.
 RTL freeze is declared at commit 8561dcd: an RTL change after it needs a
 reason from a report, a review or a failing test, written in its commit
 (review rows F17, F18 and F27 changed the top after it).
