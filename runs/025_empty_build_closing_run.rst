@@ -144,5 +144,13 @@ run's figures) with run 025's build folder, beside CI::
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS wce_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The top's release run was stopped unfinished at the end of the session,
-with 26 checks passed (mutants included) and DRC still running.
+The top's release run at commit 9fb03e4 was stopped unfinished at the
+end of its session, with 26 checks passed (mutants included) and DRC
+still running. It was run again in a clone of commit 1c3f44b, which
+changes only the README and this record since 9fb03e4, beside proof
+runs and the router's marker checks but no router (67 minutes, DRC on
+250 windows the longest step at 3,904 s)::
+
+   PASS  mutants      2 of 2 items passed, 2778 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS songea_wce: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -13,7 +13,7 @@ The picture is the routed top of run 025: signal and clock wires in the
 strip and the channels below and between the four partitions, with the
 supply grid and fill hidden.
 
-**Status: signed off at commit 94c28ae (run 025); Release 1.0 stands at commit 0a4de71.**
+**Status: signed off at commit 94c28ae (run 025), with release runs passing on its databases at commits 9fb03e4 and 1c3f44b; Release 1.0 stands at commit 0a4de71.**
 Run 025 built both levels with `make signoff` in a clone of commit
 94c28ae whose build folder began empty (the partition's stages and the
 top's synthesis made first by `make part-final top-synth` at commit 056c139
@@ -27,11 +27,11 @@ sessions, the SLVT share, the IR drop of both rails and the UPF. Commit
 94c28ae adds the credits run's check after a core reset alone to the
 bench and changes no RTL, constraint or flow script since run 024, whose
 figures it repeats within the detailed router's variation. The release
-runs (`signoff run signoff/NAME.toml --release`) were made at commit
-0a4de71 on run 024's databases. On run 025's databases, at commit
-9fb03e4, the partition's release run gave SIGNOFF PASS (28 checks passed,
-record compared); the top's release run was stopped unfinished at the end
-of the session, after 26 checks had passed, with DRC still running.
+runs (`signoff run signoff/NAME.toml --release`) on run 025's databases
+gave SIGNOFF PASS at both levels: the partition's at commit 9fb03e4 (28
+checks passed, record compared), the top's at commit 1c3f44b (30 checks
+passed, record 17 of 17 compared). Release 1.0 at commit 0a4de71 rests on
+run 024's databases.
 RTL freeze is declared at commit 8561dcd: an RTL change after it needs a
 reason from a report, a review or a failing test, written in its commit
 (review rows F17, F18 and F27 changed the top after it).
@@ -97,8 +97,7 @@ u_obuf0's SRAM, whose long wire made the routed repair necessary (review
 row F29); the port budgets of the flow's two-corner sessions, which
 count from one reference register for both corners and are met through
 an input offset and the outputs' exclusion from hold repair rather than
-a reference per corner (review rows F28 and F30); the top's release run
-on run 025's databases. Figures that rest on the SRAM's typical-only view are
+a reference per corner (review rows F28 and F30). Figures that rest on the SRAM's typical-only view are
 estimates.
 
 ## Use
