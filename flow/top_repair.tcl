@@ -1,5 +1,4 @@
-set flow_dir [file dirname [info script]]
-source [file join $flow_dir load_corners.tcl]
+source [file join [file dirname [info script]] load_corners.tcl]
 
 set block [ord::get_db_block]
 set reports [file join [file dirname $::env(OUT)] reports]
@@ -106,48 +105,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "nets of changed cells to route again: [dict size $nets]"
-
-# Routes read back from a database show the router's checker about 390
-# markers on some 160 nets, the same before and after a repair (run 025),
-# though each route ended at none and sign-off's DRC passes. The detailed
-# route keeps routed nets through its first three passes, so those markers
-# held it near 1,000 until the fourth: the nets are routed again instead.
-set markers [file join $reports 5_3_route_markers.rpt]
-exec env IN=$::env(IN) OUT=$markers MAX_ROUTING_LAYER=$top_layer [info nameofexecutable] -no_init -no_splash \
-  -threads $::env(THREADS) -exit -log [file join [file dirname $::env(OUT)] logs 5_3_route_markers.log] \
-  [file join $flow_dir route_markers.tcl] > /dev/null
-set marked {}
-set removed 0
-set file [open $markers]
-while {[gets $file line] >= 0} {
-  if {[regexp {^violation type: } $line] || [regexp {^\s*bbox = } $line]} {
-    continue
-  }
-  if {![regexp {^\s*srcs: (.*)$} $line -> sources]} {
-    error "unparsed line in $markers: $line"
-  }
-  # names keep their escapes, so the sources are split as plain text
-  foreach source [split [string trim $sources] " "] {
-    if {![regexp {^net:(.+)$} $source -> name]} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      incr removed
-    } elseif {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set marked $name $net
-    }
-  }
-}
-close $file
-puts "nets with markers on their routes: [dict size $marked], and $removed markers on nets that the repair removed"
-set nets [dict merge $nets $marked]
-puts "nets to route again: [dict size $nets]"
 foreach {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+puts "nets to route again: [dict size $nets]"
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion_repair.rpt
 elapsed "global route"
 
