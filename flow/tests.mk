@@ -11,10 +11,11 @@ TEST_PERIOD = $(shell python3 -c 'import json; print(json.load(open("designs/$(T
 TEST_VERILATOR = env -u LIBS verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -j $(TEST_JOBS)
 MUTANT_CASES = $(sort $(dir $(wildcard tests/cases/mutants/*/plusargs)))
-PROOF_CASES = $(sort $(dir $(wildcard tests/cases/mutants/*/proof.tcl)))
+PROOF_CASES = $(sort $(dir $(wildcard tests/cases/mutants/*/proof.tcl tests/cases/mutants/*/proof.sby)))
 
-# an undecided proof is kept in its case as attempt.tcl, which prove-mutants
-# leaves out; PROOF_SCRIPT=attempt.tcl on one case's result target runs it
+# an undecided proof is kept in its case as attempt.tcl or attempt.sby, which
+# prove-mutants leaves out; PROOF_SCRIPT=attempt.tcl on one case's result
+# target runs it, and a case without the .tcl runs the .sby of that name
 PROOF_SCRIPT ?= proof.tcl
 
 .PHONY: check-part-ports check-dist-drain-bad check-reset-bad check-mutants prove-mutants prove-mutants-bad
@@ -84,13 +85,23 @@ $(TESTS)/mutants/%/run.log: FORCE $(CELL_MODELS)
 	$(call patched_bench,tests/cases/mutants/$*,$(TESTS)/mutants/$*)
 	$(call failing_run,tests/cases/mutants/$*,$(TESTS)/mutants/$*)
 
-# a proof of what a survivor changes, by equivalence of the modules that it touches
+# a proof of what a survivor changes, by equivalence of the modules that it
+# touches in Yosys, or by a miter of both in SBY. SBY's exit code is 0 only
+# when every task ends in PASS, and each task's status is read as well. The
+# tasks run one at a time, since each runs its base case and its induction
+# side by side
 define proof
 rm -rf $(2) && mkdir -p $(2)/rtl && cp $(TEST_RTL) $(2)/rtl/ && \
   for patch in $(1)/*.patch; do patch -s -d $(2)/rtl -p1 < $$patch || exit 1; done && \
   if diff -q -r rtl $(2)/rtl > /dev/null; then echo "$(1): the patch changes nothing"; exit 1; fi && \
-  (cd $(2) && GOLD=$(CURDIR)/rtl GATE=rtl CASE=$(CURDIR)/$(1) timeout $(CHECK_TIMEOUT) \
-    yosys -q -l proof.log -c $(CURDIR)/$(1)/$(PROOF_SCRIPT) > /dev/null 2>&1)
+  if [ -e $(1)/$(PROOF_SCRIPT) ]; then \
+    (cd $(2) && GOLD=$(CURDIR)/rtl GATE=rtl CASE=$(CURDIR)/$(1) timeout $(CHECK_TIMEOUT) \
+      yosys -q -l proof.log -c $(CURDIR)/$(1)/$(PROOF_SCRIPT) > /dev/null 2>&1); \
+  else \
+    (cd $(2) && GOLD=$(CURDIR)/rtl GATE=$(abspath $(2))/rtl CASE=$(CURDIR)/$(1) timeout $(CHECK_TIMEOUT) \
+      sby --sequential --prefix proof $(CURDIR)/$(1)/$(basename $(PROOF_SCRIPT)).sby > proof.log 2>&1 && \
+      for task in proof*/; do grep -q '^PASS' $${task}status || exit 1; done); \
+  fi
 endef
 
 prove-mutants: $(foreach case,$(PROOF_CASES),$(TESTS)/proofs/$(notdir $(case:/=))/result)
@@ -100,7 +111,7 @@ $(TESTS)/proofs/%/result: FORCE
 	@echo "prove-mutants: $* proved" | tee $@
 
 # the same kind of proof on a change that does reach a port must fail
-PROOF_BAD_CASES = $(sort $(dir $(wildcard tests/cases/proof_bad/*/proof.tcl)))
+PROOF_BAD_CASES = $(sort $(dir $(wildcard tests/cases/proof_bad/*/proof.tcl tests/cases/proof_bad/*/proof.sby)))
 
 prove-mutants-bad: $(foreach case,$(PROOF_BAD_CASES),$(TESTS)/proof_bad/$(notdir $(case:/=))/result)
 
