@@ -87,9 +87,9 @@ $(TESTS)/mutants/%/run.log: FORCE $(CELL_MODELS)
 
 # a proof of what a survivor changes, by equivalence of the modules that it
 # touches in Yosys, or by a miter of both in SBY. SBY's exit code is 0 only
-# when every task ends in PASS, and each task's status is read as well. The
-# tasks run one at a time, since each runs its base case and its induction
-# side by side
+# when every task ends in PASS, and each task's status is read as well (the
+# folder proof holds only SBY's database). The tasks run one at a time,
+# since each runs its base case and its induction side by side
 define proof
 rm -rf $(2) && mkdir -p $(2)/rtl && cp $(TEST_RTL) $(2)/rtl/ && \
   for patch in $(1)/*.patch; do patch -s -d $(2)/rtl -p1 < $$patch || exit 1; done && \
@@ -99,8 +99,10 @@ rm -rf $(2) && mkdir -p $(2)/rtl && cp $(TEST_RTL) $(2)/rtl/ && \
       yosys -q -l proof.log -c $(CURDIR)/$(1)/$(PROOF_SCRIPT) > /dev/null 2>&1); \
   else \
     (cd $(2) && GOLD=$(CURDIR)/rtl GATE=$(abspath $(2))/rtl CASE=$(CURDIR)/$(1) timeout $(CHECK_TIMEOUT) \
-      sby --sequential --prefix proof $(CURDIR)/$(1)/$(basename $(PROOF_SCRIPT)).sby > proof.log 2>&1 && \
-      for task in proof*/; do grep -q '^PASS' $${task}status || exit 1; done); \
+      sby --sequential --prefix proof $(CURDIR)/$(1)/$(basename $(PROOF_SCRIPT)).sby > proof.log 2>&1 || exit 1; \
+      tasks=0; for task in proof*/; do \
+        [ -e $${task}config.sby ] || continue; tasks=$$((tasks + 1)); grep -q '^PASS' $${task}status || exit 1; \
+      done; [ $$tasks -gt 0 ]); \
   fi
 endef
 
