@@ -63,7 +63,8 @@ yosys memory
 # the latch model's gated registers take its enable on the ungated clock.
 # slang leaves an undefined branch on the latch input and buffers on the
 # ports, which formalff does not see through, so both are removed first
-yosys opt_expr -mux_undef
 yosys opt_clean
+yosys opt_expr -mux_undef {t:$dlatch} {%ci1:+[D]} %ci1 {t:$mux} %i
 yosys formalff -declockgate
 yosys opt_clean
+yosys select -assert-none {t:$dlatch}
