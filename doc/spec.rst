@@ -1058,9 +1058,10 @@ check-reset-bad      without the ring reset term of ``in_ready`` and
 check-mutants        each survivor of run 019's mutant draws that a run now
                      catches, applied by hand (tests/cases/mutants/NAME with a
                      plusargs file), fails that run with the expected message
-prove-mutants        each survivor with a proof.tcl is proved, by Yosys
-                     equivalence of the modules that it touches, to change no
-                     more than its first comment lines say
+prove-mutants        each survivor with a proof.tcl or a proof.sby is proved,
+                     by Yosys equivalence of the modules that it touches or by
+                     a miter of them in SBY, to change no more than its first
+                     comment lines say
 prove-mutants-bad    the same proof fails on a change that does reach a port
                      (tests/cases/proof_bad), among them a change of a clock
                      gate's enable under the latch model (seg_hold_gate),
@@ -1087,37 +1088,43 @@ wce_part 1     run across the joint of         proof part_001     no output of `
 wce_part 4     bit 4 of scorer 6's path        proof part_004     no output of ``wce_score``
                                                                   changes, since no select, head or
                                                                   valid compare reads that bit
-wce_part 23    reset value of row 7's word 6   proof part_023,    left, since every search writes
-               (bit 23, a run length bit)      not run            row r in cycle 4 + r before a
-                                                                  batch reads it, row 7 is also
-                                                                  read for batches 60 to 63, which
-                                                                  hold no valid path, and a slot
-                                                                  without a search leaves only a
-                                                                  best head that compare-select
-                                                                  drops in cycle 7 of the next one
+wce_part 23    reset value of row 7's word 6   proof part_023     left: no score of cycles 7 to 38
+               (bit 23, a run length bit)      (SBY)              of a search changes while
+                                                                  ``scan_en`` is 0, since every
+                                                                  search writes row r in cycle
+                                                                  4 + r before a batch reads it,
+                                                                  row 7 is also read for batches
+                                                                  60 to 63, which hold no valid
+                                                                  path, and compare-select drops
+                                                                  the scores of a slot without a
+                                                                  search at its restart
 wce_part 102   pending probe, block being      partition bench,   caught
                accepted                        run sweep
 wce_part 103   pending probe, stored blocks    partition bench,   caught
                                                run sweep
 wce_part 104   window probe of the block       partition bench,   caught
                written in a slot's last cycle  run sweep
-wce_part 105   ``hold_a_load`` in every cycle  proof part_105,    left, since ``summary_a`` then
-               of a search                     undecided          differs only in cycle 4 and, in
-                                                                  the first search after a reset,
-                                                                  in cycle 2, where the scorers'
-                                                                  batch lies past the last path
-                                                                  and the depth-1 combiners do not
-                                                                  read it
-wce_part 108   row 3's clock gate not opened   proof part_108,    left, like 23
-               by the reset                    undecided
-wce_part 109   analyser 4's stage-1 gate open  proof part_109,    left, since the loads after each
-               in every cycle out of reset     not run            read are unchanged, the first
-               and shut in it                                     cycle after a reset overwrites
-                                                                  the stage, and a search of one or
-                                                                  two blocks holds other summaries
-                                                                  only for the blocks that its
-                                                                  joins skip, and for slots without
-                                                                  a search, like 23
+wce_part 105   ``hold_a_load`` in every cycle  proof part_105     left: no score and no output of
+               of a search                     (SBY)              an analyser to the path state
+                                                                  changes while ``scan_en`` is 0,
+                                                                  since ``summary_a`` differs only
+                                                                  in cycles 2 and 4 of a search,
+                                                                  where the scorers' batch holds no
+                                                                  valid path and the depth-1
+                                                                  combiners do not read it
+wce_part 108   row 3's clock gate not opened   proof part_108     left, like 23 (row 3 is written
+               by the reset                    (SBY)              in cycle 7 and read in cycle 16)
+wce_part 109   analyser 4's stage-1 gate open  proof part_109     left: no score and no summary
+               in every cycle out of reset     (SBY)              that the path state reads
+               and shut in it                                     changes while ``scan_en`` is 0,
+                                                                  since the loads after each read
+                                                                  are unchanged, the first cycle
+                                                                  after a reset overwrites the
+                                                                  stage, and a search of one or two
+                                                                  blocks holds other summaries only
+                                                                  for the blocks that its joins
+                                                                  skip, and for slots without a
+                                                                  search, like 23
 songea_wce 2   ``cw_track`` of partition 0     proofs top_002     left: no output of the search
                loaded without a commit         and top_002_pack   control, the clamp or the packer
                                                                   changes while ``scan_en`` is 0.
@@ -1174,19 +1181,21 @@ songea_wce 102 ``entry_load`` of partition 1   proof top_102      left: no outpu
                                                                   ``cw_seed``
 ============== =============================== ================== =================================
 
-The reasons for the survivors without a proof are read from the RTL and
-are not proved. Sign-off's own proofs of its draw did not decide wce_part
+Sign-off's own proofs of its draw did not decide wce_part
 1 and 4 within their time in runs 021, 024 and 025 and decided both in run
 022, so sign-off counts them as survivors in those runs, while the proofs
 part_001 and part_004 of ``make prove-mutants`` decide them.
+
+Two attempts on wce_part 23, 105, 108 and 109 by Yosys equivalence were
+undecided, and their cases keep them as attempt.tcl. The proofs that stand
+are the miters in SBY described after them.
 
 A proof of wce_part 23 was tried on the search path (slot control, path
 state, the 16 scorers, compare-select and commit), with the scorers and
 compare-select left unmatched and ``scan_en`` held at 0, since a scan
 shift opens the track-state gates in every cycle and loads a best head
 from a slot without a search. Its induction at depth 4 had about 5.8
-million clauses and stayed undecided at a limit of 40 minutes, so 23,
-105, 108 and 109 have no proof. The proof would have to reach from the
+million clauses and stayed undecided at a limit of 40 minutes. The proof would have to reach from the
 commit in cycle 39 back to compare-select's restart in cycle 7, through
 both copies of the scorers.
 
@@ -1236,6 +1245,71 @@ is read from the RTL and not proved. Run on its own, it took about 187,000
 clauses for each step and was undecided in step 32 of 36, with 6.2 million
 clauses, at its limit of 20 minutes.
 
+The proofs of 23, 105, 108 and 109 that stand are miters in SBY. Each
+holds the RTL and the patched copy side by side on the same inputs
+(tests/cases/mutants/miter.tcl reads both and renames the copy's modules
+with a gate\_ prefix), with ``scan_en`` at 0 and both designs in reset in
+the first cycle, and proves its assertions by k-induction 4 deep
+(smtbmc with Yices). Besides the outputs, the assertions hold invariants
+taken from the slot's schedule, each proved with the rest.
+
+========== ================================ ========================================== ============
+case       cone                             invariants                                 time
+========== ================================ ========================================== ============
+part_108   slot control, path state and     row 3 equal from cycle 8 of a search,      about 2 min
+           the 16 scorers (state_scorers)   the batch states in every cycle of a
+                                            search, stage 1 from cycle 2, scores
+                                            from cycle 3
+part_023   the same                         row 7's word 6 from cycle 12,              about 2.5 min
+                                            ``odd_state`` always, ``even_state`` but
+                                            in cycle 4, stage 1 and scores of scorers
+                                            0 to 7 but in cycles 5 and 6
+part_105   one analyser and its two         ``summary_a`` but in cycles 2 and 4, the   about 10 s a
+           scorers, a task for each of the  mutant's ``summary_a`` equal to its stage  task
+           eight (analyser_scorers)         2 from cycle 5, stage 1 but in cycles 3
+                                            and 5
+part_109   analyser 4 and scorers 4 and 12  the chunk in cycles 2 to 4 as far as the   under 1 min
+                                            search reads blocks, ``summary_a`` from
+                                            cycle 3 of a search of three blocks,
+                                            ``summary_b`` from cycle 4, stage 1 from
+                                            cycle 4, scores from cycle 5
+========== ================================ ========================================== ============
+
+The task select of 23, 108 and 109 (select_commit_miter.sv) proves in 5 s
+that compare-select and the commit ignore scores and heads outside cycles
+7 to 38 of a search, with compare-select's best held equal from cycle 8.
+The slot facts that the invariants rest on, a cycle count that never
+passes 39 and no slot active in cycle 0, are asserted and proved too.
+
+In the mutant's copy the joins, the weighted sums and, for 109, the
+analyser's stage 2 are cut from their logic and left free, with
+assumptions that they equal the RTL's values wherever their inputs do.
+That widens what the copy may do, and is sound while the listed inputs
+are all the inputs of the cut logic: ``rds_next``, ``peak_next`` and
+``longest_next`` of wce_join read ``state`` and ``summary`` alone, and the
+weighted sum reads the peak, the longest run, the parity and the three
+weights. The lists are read from the RTL. No register is cut. Without the
+cuts the induction of 108 was still in its second step after 31 minutes,
+and the engine abc pdr had proved 49 of its 188 properties after about 5
+minutes and was stopped.
+
+Each miter covers one unit's cone, with the outputs of the units around it
+as free inputs. That equal outputs of the cones give equal ports of the
+partition is argued over their registered boundaries and is not proved.
+part_109 compares the outputs that reach the path state and compare-select
+and leaves out ``summary_phase``, ``summary_full`` and ``summary_settled``,
+which in a slot without a search can show the ``summary_a`` of a short
+search (read from the RTL, no trace run).
+
+Three bad cases (tests/cases/proof_bad) show the miters failing.
+csel_keeps_best, a compare-select that keeps its best at the restart,
+fails with a trace from reset on ``cw_data`` and ``cw_seed`` at step 81,
+and summary_b_early, ``summary_b`` loaded with ``summary_a``, fails with
+one on ``summary_rows`` at step 45. row_load_early, row 3 loaded on row 2's
+load, fails the induction of part_108 on row 3 in cycle 8 of a search. A
+bounded trace from reset of that case reached only cycle 16 of the first
+slot in 5 minutes, so it rests on the failing induction alone.
+
 A proof takes the clock gate as an AND of clock and enables, the same in
 both designs, and formalff -declockgate gives each gated register its
 enable. That is sound for part_001, part_004 and top_002, whose mutated
@@ -1270,5 +1344,6 @@ that a proof holds are named with their reasons in its proof.tcl.
 
 ``equiv_induct`` shows that the two designs stay equal once their matched
 signals have agreed for the proof's depth (4 cycles, or the depth of a
-case's deeper induction). That they agree over
-the first cycles after a reset is not proved by these targets.
+case's deeper induction). That they agree over the first cycles after a
+reset is not proved by those cases. The miters in SBY start both designs
+in reset, so their base case covers those cycles.

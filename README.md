@@ -85,11 +85,11 @@ levels (runs 024 and 025); the UPF and its check; the hand-off views
 (`make handoff`); the project's own checks, each with a run on a bad
 input.
 
-Open: the surviving mutants, listed in signoff/pending with their
-reasons (wce_part 23, 105, 108 and 109 without a proof after two
-attempts, the second on smaller cones whose inductions stayed undecided;
-songea_wce 2, 98 and 102 proved with `scan_en`, and for 98 `bist_en`,
-held at 0); the cost of the routed repair stage, whose detailed route of
+Open: the surviving mutants, listed in signoff/pending, each kept with
+a proof by `make prove-mutants` that it changes no port while `scan_en`
+is 0 (wce_part 23, 105, 108 and 109 by miters in SBY on one unit's cone
+each, at commit aa68337; wce_part 1 and 4 and songea_wce 2, 98 and 102 by Yosys equivalence,
+98 with `bist_en` held at 0); the cost of the routed repair stage, whose detailed route of
 281 local nets took 42.5 minutes in run 025, since the router's markers
 stand near 1,000 through its first three passes over the whole top, for
 a cause not yet found (run 025's record); the tree stage's branch to
@@ -142,7 +142,8 @@ script or its settings changes.
 ## Tools
 
 The flow needs Yosys (with read_slang), OpenROAD, OpenSTA, Verilator,
-Icarus Verilog, KLayout, Python 3 and the ORFS ASAP7 platform in
+Icarus Verilog, KLayout, SBY with Yices (`make prove-mutants`), Python 3
+and the ORFS ASAP7 platform in
 `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command,
 configured in signoff/songea_wce.toml and signoff/wce_part.toml with the
 locked limits beside them; only its SIGNOFF PASS signs the design off.
