@@ -520,3 +520,18 @@ power-down simulation.
        nearest clock buffer above each port register beyond 54.8 ps from
        the mean at SS (4 ps inside the limit).
      - run 024 (two leaf buffers swapped, worst 53.9 ps in the flow)
+
+   * - F32
+     - medium
+     - The detailed route of the routed repair stage read the clock tree's
+       routed wires against their non-default rules' spacing as markers,
+       mostly to the supply rails on M1 and M2 (859 of 867 markers after
+       two passes on run 025's routed top name such a net, and none of
+       those nets was routed again). The router keeps routed nets through
+       its first three passes, so the markers stood near 1,000 until the
+       fourth, and the stage took 42.5 minutes for 281 nets (runs 024 and
+       025). The router's own check of the routed top finds none of these
+       markers, and sign-off's DRC passes.
+     - The stage takes the rules off the nets that stay routed for its
+       detailed route, and puts them back after it.
+     - run 026

@@ -32,6 +32,13 @@ gave SIGNOFF PASS at both levels: the partition's at commit 9fb03e4 (28
 checks passed, record compared), the top's at commit 1c3f44b (30 checks
 passed, record 17 of 17 compared). Release 1.0 at commit 0a4de71 rests on
 run 024's databases.
+Commit bd265d7 changes the routed repair stage (review row F32): its
+detailed route now takes 9.5 minutes where it took 42.5. Run 026 at that
+commit rebuilt the top from the repair stage, and its own checks passed,
+but it has no SIGNOFF PASS yet: the partition's sign-off in the make
+failed its mutant bar under the machine's load (83.3%) and passed when
+run again alone (90%, 28 checks), while the top passed all but the levels
+check, which read the failed report (run 026's record).
 RTL freeze is declared at commit 8561dcd: an RTL change after it needs a
 reason from a report, a review or a failing test, written in its commit
 (review rows F17, F18 and F27 changed the top after it).
@@ -89,10 +96,8 @@ Open: the surviving mutants, listed in signoff/pending, each kept with
 a proof by `make prove-mutants` that it changes no port while `scan_en`
 is 0 (wce_part 23, 105, 108 and 109 by miters in SBY on one unit's cone
 each, at commit aa68337; wce_part 1 and 4 and songea_wce 2, 98 and 102 by Yosys equivalence,
-98 with `bist_en` held at 0); the cost of the routed repair stage, whose detailed route of
-281 local nets took 42.5 minutes in run 025, since the router's markers
-stand near 1,000 through its first three passes over the whole top, for
-a cause not yet found (run 025's record); the tree stage's branch to
+98 with `bist_en` held at 0); a top sign-off at commit bd265d7 after a
+partition sign-off into the make's folder (run 026); the tree stage's branch to
 u_obuf0's SRAM, whose long wire made the routed repair necessary (review
 row F29); the port budgets of the flow's two-corner sessions, which
 count from one reference register for both corners and are met through
@@ -133,7 +138,8 @@ an empty build folder, took about five hours in all. `make -j2 signoff` runs the
 top is built. The repair stage on the routed top passes a database that
 meets setup and hold through unchanged (`TOP_REPAIR=0` leaves it out); in
 runs 024 and 025 its detailed route of 281 nets took 43 minutes on 11
-threads. `SIGNOFF_FLAGS=--record` records a closing run's figures.
+threads, and in run 026, with the tree's rules off the routed nets, 18
+minutes for the stage beside the partition's sign-off. `SIGNOFF_FLAGS=--record` records a closing run's figures.
 
 `build/` holds every result and may be a link to a cache folder. Each stage
 writes a database and runs again only when the content of its inputs, its
