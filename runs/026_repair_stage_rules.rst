@@ -62,7 +62,7 @@ lists has the same hash as in run 025. Sign-off's proofs replace a mutant
 only when they decide within about a minute, and this run shared the
 machine with the top's repair route, a CI run and ``make prove-mutants``.
 The same sign-off on the same databases, run again at the same commit in
-its own folder with only the own checks beside it, passed::
+its own folder beside the top's sign-off and the own checks, passed::
 
    PASS  mutants      2 of 2 items passed, 1673 s
            note: all: 90.0% by the design's own bench alone, which is what binds at a release
