@@ -79,9 +79,8 @@ report in build/signoff/wce_part, the failed one::
            fail wce_part: build/signoff/wce_part/report.json says FAIL
    SIGNOFF FAIL songea_wce (not signed off): 28 passed; failed: levels
 
-So run 026 gives no SIGNOFF PASS of the top at commit bd265d7. A run of
-the partition's sign-off into its own folder of the make followed by the
-top's is needed for that, and has not been made. The top's figures:
+So the make at commit bd265d7 gave no SIGNOFF PASS of the top; the
+closing make below, at commit b91eec9, did. The top's figures:
 setup +16.1 ps at SS, hold +9.8 ps at FF, wire length 373,820 um, power
 128.15 mW.
 
@@ -94,6 +93,32 @@ six sessions (setup +8.8 ps at SS, hold +7.2 ps at FF in func), the SLVT
 share (9.16% of 306,730 cells), IR and the UPF. ``make signoff`` ended
 with ``signoff: failed: wce_part songea_wce`` for the two sign-off
 verdicts above.
+
+Closing make at commit b91eec9
+------------------------------
+
+``make -j2 SIGNOFF_FLAGS=--record signoff`` in a clone of commit b91eec9
+(flow unchanged since bd265d7; later commits change documents only),
+with run 026's build folder: every stage key held, so the make remade the
+partition's views and reports, ran the partition's sign-off, then the
+top's, and the own checks beside them, with nothing else on the machine.
+The clone had no lock folder beside it when the sign-offs started, so
+each reads ``N/A lock``; ``signoff lock`` in the same clone afterwards
+gave ``LOCK PASS``::
+
+   PASS  mutants      2 of 2 items passed, 1483 s
+   SIGNOFF PASS wce_part: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  mutants      2 of 2 items passed, 2344 s
+   PASS  drc          3 of 3 items passed, 2946 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS songea_wce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   signoff: every level and own check passed
+
+The top's figures as recorded in runs/signoff.csv: setup +16.1 ps at SS,
+hold +9.8 ps at FF, wire length 373,819 um, power 128.15 mW. Flat timing
+in six sessions: setup +8.8 ps at SS, hold +7.2 ps at FF in func. The
+partition's sign-off took 1,607 s, the top's 2,946 s.
 
 No layout picture was made of this run: its routed top differs from run
 025's only in the wires of the 281 repaired nets.

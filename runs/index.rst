@@ -68,10 +68,12 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
                     (SIGNOFF PASS)
 026    wce_part     sign-off of run 025's    +8.8 (7)  0          +15.2  0         0     19,672 (die)
                     stages (FAIL on mutants
-                    under load, PASS again)
+                    under load; SIGNOFF
+                    PASS at b91eec9)
 026    songea_wce   repair stage with the    +16.1 (7) 0          +9.8   0         0     119,552 (die)
-                    tree's rules off (FAIL
-                    on levels only)
+                    tree's rules off
+                    (SIGNOFF PASS at
+                    b91eec9)
 ====== ============ ======================== ========= ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.

@@ -6,14 +6,14 @@ songea_wce,core_area_um2,115476
 songea_wce,die_area_um2,119552
 songea_wce,excepted_endpoints,510
 songea_wce,exceptions,17
-songea_wce,hold_slack_ns,0.010094
+songea_wce,hold_slack_ns,0.009828
 songea_wce,max_delays_ns,1.176
 songea_wce,period_ns,1.176
-songea_wce,power_mw,128.149
-songea_wce,setup_slack_ns,0.015766
+songea_wce,power_mw,128.148
+songea_wce,setup_slack_ns,0.016116
 songea_wce,synth_cells,16158
 songea_wce,timed_endpoints,35367
-songea_wce,wire_length_um,373900
+songea_wce,wire_length_um,373819
 wce_part,bench_throughput_mbps,5442.2
 wce_part,bench_track_cycles,320
 wce_part,cell_area_um2,8744.59

@@ -13,66 +13,62 @@ The picture is the routed top of run 025: signal and clock wires in the
 strip and the channels below and between the four partitions, with the
 supply grid and fill hidden.
 
-**Status: signed off at commit 94c28ae (run 025), with release runs passing on its databases at commits 9fb03e4 and 1c3f44b; Release 1.0 stands at commit 0a4de71.**
-Run 025 built both levels with `make signoff` in a clone of commit
-94c28ae whose build folder began empty (the partition's stages and the
-top's synthesis made first by `make part-final top-synth` at commit 056c139
-in the same folder, with the same inputs), at the outline of 773.150 x
-154.630 um (119,552 um2). Both levels give SIGNOFF PASS: `wce_part` with
-27 checks passed, `songea_wce` with 29, each with its figures recorded in
-runs/signoff.csv. Every check of the project's own passed in the same
-run: the final floorplan, the bump map, the clamps, the scan shift on the
+**Status: signed off at commit b91eec9 (run 026's databases): `make -j2 SIGNOFF_FLAGS=--record signoff` gave SIGNOFF PASS at both levels and every own check passed. Earlier: run 025 at commit 94c28ae, with release runs passing on its databases at commits 9fb03e4 and 1c3f44b; Release 1.0 stands at commit 0a4de71.**
+Run 026 rebuilt the top from its routed repair stage after commit bd265d7
+(review row F32), whose detailed route now takes 9.5 minutes where it took
+42.5; the flow has not changed since. At commit b91eec9 the make kept
+every stage key of run 026, ran the partition's sign-off (26 checks
+passed), the top's (28 passed, levels among them) and every own check:
+the final floorplan, the bump map, the clamps, the scan shift on the
 final netlists, both four-state simulations, flat timing in all six
-sessions, the SLVT share, the IR drop of both rails and the UPF. Commit
-94c28ae adds the credits run's check after a core reset alone to the
-bench and changes no RTL, constraint or flow script since run 024, whose
-figures it repeats within the detailed router's variation. The release
-runs (`signoff run signoff/NAME.toml --release`) on run 025's databases
-gave SIGNOFF PASS at both levels: the partition's at commit 9fb03e4 (28
-checks passed, record compared), the top's at commit 1c3f44b (30 checks
-passed, record 17 of 17 compared). Release 1.0 at commit 0a4de71 rests on
-run 024's databases.
-Commit bd265d7 changes the routed repair stage (review row F32): its
-detailed route now takes 9.5 minutes where it took 42.5. Run 026 at that
-commit rebuilt the top from the repair stage, and its own checks passed,
-but it has no SIGNOFF PASS yet: the partition's sign-off in the make
-failed its mutant bar under the machine's load (83.3%) and passed when
-run again alone (90%, 28 checks), while the top passed all but the levels
-check, which read the failed report (run 026's record).
+sessions, the SLVT share, the IR drop of both rails and the UPF. Both
+sign-offs read `N/A lock`, since the clone had no lock folder beside it
+when they started; `signoff lock` in that clone gave LOCK PASS. An
+earlier make at commit bd265d7 failed the partition's mutant bar under
+the machine's load (83.3%), which passed when run again alone (run 026's
+record). Run 025 built both levels with `make signoff` in a clone of
+commit 94c28ae whose build folder began empty (the partition's stages
+and the top's synthesis made first by `make part-final top-synth` at
+commit 056c139 in the same folder, with the same inputs), at the outline
+of 773.150 x 154.630 um (119,552 um2), and gave SIGNOFF PASS at both
+levels; the release runs (`signoff run signoff/NAME.toml --release`) on
+its databases passed at commits 9fb03e4 (partition, 28 checks) and
+1c3f44b (top, 30 checks, record 17 of 17 compared). Release 1.0 at
+commit 0a4de71 rests on run 024's databases.
 RTL freeze is declared at commit 8561dcd: an RTL change after it needs a
 reason from a report, a review or a failing test, written in its commit
 (review rows F17, F18 and F27 changed the top after it).
 
 ## Targets and results
 
-Figures come from run 025 (commit 94c28ae) unless another run is named.
+Figures come from the closing make at commit b91eec9 on run 026's databases ("run 026") unless another run is named; the partition's stages are those of run 025.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +8.8 ps; top +15.8 ps | run 025 sign-off |
-| hold at FF and SS | >= 0 | partition +15.2 ps; top +10.1 ps at FF | run 025 sign-off |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +8.8 ps; top +16.1 ps | run 026 sign-off |
+| hold at FF and SS | >= 0 | partition +15.2 ps; top +9.8 ps at FF | run 026 sign-off |
 | throughput, 32 tracks | >= 5,400 Mb/s | 5,442.2 Mb/s | bench, workload run |
 | track interval | <= 320 cycles | 320 cycles | bench, workload run |
-| bench runs | all pass, at most 12 runs | partition 15 of 15, top 16 of 16 in 12 runs; gatesim 24 of 24 at each level | run 025 sign-off |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | run 025 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%; top 96.7% and 90% (survivors and their proofs in signoff/pending) | run 025 sign-off |
+| bench runs | all pass, at most 12 runs | partition 15 of 15, top 16 of 16 in 12 runs; gatesim 24 of 24 at each level | run 026 sign-off |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | run 026 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%; top 96.7% and 90% (survivors and their proofs in signoff/pending) | run 026 sign-off |
 | cells (estimates) | about 25,000 a partition, 12,000 top | partition 52,268 synthesized; top 16,158 synthesized, 28,218 placed; 208,724 at all levels | run 025 |
-| die outline | 5:1, at most 121,200 um2 | 773.150 x 154.630 um, 5.000:1, 119,552 um2 | run 025 sign-off (goals) |
-| partition utilization | 54% within half a point | 53.58% routed | run 025 (as in runs 022 and 024) |
+| die outline | 5:1, at most 121,200 um2 | 773.150 x 154.630 um, 5.000:1, 119,552 um2 | run 026 sign-off (goals) |
+| partition utilization | 54% within half a point | 53.58% routed | run 026 (the partition of runs 022 to 025) |
 | channels | <= 12 um | 10.044 um | run 022 |
-| SLVT share | <= 25% | 9.16% of 306,730 cells (partition counted four times) | run 025 |
+| SLVT share | <= 25% | 9.16% of 306,730 cells (partition counted four times) | run 026 |
 | scan chains | <= 800 flops | partition 10 x 657; top 7 x 733 on clk, 1 x 121 on ring_clk | run 019 |
-| scan shift | every chain shifts | all 48 chains shift on the final netlists | run 025 |
-| static IR drop, both levels | 3% at 1.25 x workload power | VDD_SW 0.637%, VDD_AO 0.927%, VSS 1.591% (top and partition shares within 2.25% and 0.75%) | run 025 |
-| slew, capacitance, fanout | library limits | pass at both levels | run 025 sign-off |
-| DRC, LVS | clean | both levels pass sign-off's DRC and LVS | run 025 sign-off |
-| clock skew at port registers | 5% of the period (58.8 ps) | partition 19.9 ps; top 52.8 ps | run 025 sign-off |
-| clock pin slew at TT | 60 ps | partition 46.9 ps; top 38.2 ps | run 025 sign-off |
-| four-state simulations | no unknown after reset or past a clamp | pass, on the RTL | run 025 |
-| clamp structure, UPF | every partition output clamped | pass on the final top netlist | run 025 |
-| flat timing | agrees with sign-off | pass in all six sessions: setup +8.8 ps at SS, hold +6.9 ps at FF | run 025 |
+| scan shift | every chain shifts | all 48 chains shift on the final netlists | run 026 |
+| static IR drop, both levels | 3% at 1.25 x workload power | VDD_SW 0.637%, VDD_AO 0.927%, VSS 1.591% (top and partition shares within 2.25% and 0.75%) | run 026 |
+| slew, capacitance, fanout | library limits | pass at both levels | run 026 sign-off |
+| DRC, LVS | clean | both levels pass sign-off's DRC and LVS | run 026 sign-off |
+| clock skew at port registers | 5% of the period (58.8 ps) | partition 19.9 ps; top 52.9 ps | run 026 sign-off |
+| clock pin slew at TT | 60 ps | partition 46.9 ps; top 38.2 ps | run 026 sign-off |
+| four-state simulations | no unknown after reset or past a clamp | pass, on the RTL | run 026 |
+| clamp structure, UPF | every partition output clamped | pass on the final top netlist | run 026 |
+| flat timing | agrees with sign-off | pass in all six sessions: setup +8.8 ps at SS, hold +7.2 ps at FF | run 026 |
 
-The top's power reads 128.1 mW at workload (runs 024 and 025): each partition counts
+The top's power reads 128.1 mW at workload (runs 024 to 026): each partition counts
 with the 25.14 mW of its own run and each SRAM with 3 mW above its Liberty
 power, so the top's own cells take 5.8 mW. Figures that rest on the SRAM's
 typical-only view are estimates.
@@ -96,8 +92,7 @@ Open: the surviving mutants, listed in signoff/pending, each kept with
 a proof by `make prove-mutants` that it changes no port while `scan_en`
 is 0 (wce_part 23, 105, 108 and 109 by miters in SBY on one unit's cone
 each, at commit aa68337; wce_part 1 and 4 and songea_wce 2, 98 and 102 by Yosys equivalence,
-98 with `bist_en` held at 0); a top sign-off at commit bd265d7 after a
-partition sign-off into the make's folder (run 026); the tree stage's branch to
+98 with `bist_en` held at 0); the tree stage's branch to
 u_obuf0's SRAM, whose long wire made the routed repair necessary (review
 row F29); the port budgets of the flow's two-corner sessions, which
 count from one reference register for both corners and are met through
