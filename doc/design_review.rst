@@ -497,8 +497,15 @@ power-down simulation.
        write data missed hold by 10.6 ps on 51 pins (run 024, first pass).
        Global route had read these paths at +15 ps or better.
      - The routed repair stage is on by default and took the 51 paths with
-       136 hold buffers. The tree stage still picks that branch.
-     - run 024 (hold +10.2 ps at FF at sign-off)
+       136 hold buffers (runs 024 to 026). The cause is in the tree stage:
+       it sorts the trunk nets by distance as strings, so a net 120 um
+       away comes before one 26 um away, and all four SRAMs are fed over
+       wires of about 120 um. A trial that starts each branch on the
+       latest early net within a quarter of a partition of its pin met
+       routed hold without the repair stage (+6.0 ps, from -10.6 ps on 51
+       endpoints), but stopped in the repair stage (F33), so the change
+       is not in the flow. Open.
+     - run 024 (hold +10.2 ps at FF at sign-off); run 027 (trial)
    * - F30
      - low
      - The flow's two-corner sessions read hold at the top's outputs about
@@ -535,3 +542,14 @@ power-down simulation.
      - The stage takes the rules off the nets that stay routed for its
        detailed route, and puts them back after it.
      - run 026
+   * - F33
+     - medium
+     - The routed repair stage's detailed route can stop with DRT-1231 (a
+       pin without an access point) on a cell that the repair did not
+       touch and on a net that it does not route again:
+       ``u_dist.part[0].entries[125]_reg/D`` in run 027, 5.4 um from the
+       nearest added cell. A site of padding around the added cells
+       changed nothing. The router's cause was not found.
+     - None yet. The fault stops the stage, so a run that meets it gives
+       no final database; runs 024 to 026 did not meet it. Open.
+     - run 027 (two trials, same pin)

@@ -50,36 +50,36 @@ SPEF files of a level contain the same parasitics.
 ===================================== =================================== ============ =======================
 file                                  content                             make target  from
 ===================================== =================================== ============ =======================
-``wce_part/wce_part.odb``             routed partition database           part-final   run 024, commit 8da5fff
-``wce_part/wce_part.gds``             layout, with each SRAM as an empty  part-final   run 024, commit 8da5fff
+``wce_part/wce_part.odb``             routed partition database           part-final   run 026, commit b91eec9
+``wce_part/wce_part.gds``             layout, with each SRAM as an empty  part-final   run 026, commit b91eec9
                                       cell, since the kit has no layout
                                       of fakeram_256x64
-``wce_part/wce_part.lef``             abstract, with every layer that the part-final   run 024, commit 8da5fff
+``wce_part/wce_part.lef``             abstract, with every layer that the part-final   run 026, commit b91eec9
                                       partition uses blocked whole
-``wce_part/wce_part_CORNER.lib``      timing model at slow, typical and   part-final   run 024, commit 8da5fff
+``wce_part/wce_part_CORNER.lib``      timing model at slow, typical and   part-final   run 026, commit b91eec9
                                       fast
-``wce_part/wce_part.v``               final netlist                       part-final   run 024, commit 8da5fff
-``wce_part/wce_part_CORNER.spef``     parasitics at slow, typical and     signoff-part run 024, commit 8da5fff
+``wce_part/wce_part.v``               final netlist                       part-final   run 026, commit b91eec9
+``wce_part/wce_part_CORNER.spef``     parasitics at slow, typical and     signoff-part run 026, commit b91eec9
                                       fast (sign-off's SS, TT and FF)
-``wce_part/wce_part_MODE.sdc``        constraints of func and shift       handoff      run 024, commit 8da5fff
-``songea_wce/songea_wce.odb``         routed top database                 top-final    run 024, commit 8da5fff
-``songea_wce/songea_wce.gds``         layout, with the partition's        top-final    run 024, commit 8da5fff
+``wce_part/wce_part_MODE.sdc``        constraints of func and shift       handoff      run 026, commit b91eec9
+``songea_wce/songea_wce.odb``         routed top database                 top-final    run 026, commit b91eec9
+``songea_wce/songea_wce.gds``         layout, with the partition's        top-final    run 026, commit b91eec9
                                       layout merged in
-``songea_wce/songea_wce.lef``         abstract                            top-views    run 024, commit 8da5fff
-``songea_wce/songea_wce_CORNER.lib``  timing model at slow, typical and   top-views    run 024, commit 8da5fff
+``songea_wce/songea_wce.lef``         abstract                            top-views    run 026, commit b91eec9
+``songea_wce/songea_wce_CORNER.lib``  timing model at slow, typical and   top-views    run 026, commit b91eec9
                                       fast, over the partition's model
                                       of the same corner
-``songea_wce/songea_wce.v``           final netlist, with ``wce_part`` as top-final    run 024, commit 8da5fff
+``songea_wce/songea_wce.v``           final netlist, with ``wce_part`` as top-final    run 026, commit b91eec9
                                       a macro
-``songea_wce/songea_wce_CORNER.spef`` parasitics at slow, typical and     signoff-top  run 024, commit 8da5fff
+``songea_wce/songea_wce_CORNER.spef`` parasitics at slow, typical and     signoff-top  run 026, commit b91eec9
                                       fast
-``songea_wce/songea_wce_MODE.sdc``    constraints of func, pdoff and      handoff      run 024, commit 8da5fff
+``songea_wce/songea_wce_MODE.sdc``    constraints of func, pdoff and      handoff      run 026, commit b91eec9
                                       shift
 ``songea_wce.upf``                    power intent, rtl/songea_wce.upf,   handoff
                                       read by check-upf
-``bumps.csv``                         bump map, flow/bumps.csv, held to   top-bumps    run 024, commit 8da5fff
+``bumps.csv``                         bump map, flow/bumps.csv, held to   top-bumps    run 026, commit b91eec9
                                       the outline by check-bumps
-``ir_drop.txt``                       static IR drop of both levels on    check-ir,    run 024, commit 8da5fff
+``ir_drop.txt``                       static IR drop of both levels on    check-ir,    run 026, commit b91eec9
                                       VDD_SW, VDD_AO and VSS, with each   signoff
                                       level's share and the place of the
                                       worst drop
@@ -323,7 +323,7 @@ credits and scan, on M5, below each partition and in the middle channel)
 and on the west edge of the strip (the ring node's pins with ring_clk and
 ring_rst_n, and the ring domain's scan chain, on M4). The table below is written by ``make
 integration-figures`` (scripts/pin_table.tcl) from the routed top of run
-024. Each region's first and last pin are named, and pin order within a
+026. Each region's first and last pin are named, and pin order within a
 region follows the port's bit order.
 
 .. list-table:: Signal ports of songea_wce by side, position in um along the edge (x on north and south, y on west and east)
@@ -422,18 +422,18 @@ region follows the port's bit order.
      - -
 
 Clock insertion delay at the clock ports, read from the routed top of run
-024 with sign-off's parasitics of each corner and the partition's timing
+026 with sign-off's parasitics of each corner and the partition's timing
 view of that corner, one corner a session (``make integration-figures``,
 from ``make top-clock-report``). Times are the latest rising arrival in
 ps, without derate. The partition's own insertion delay from its clock pin
-(292 ps at SS, sign-off of run 022, unchanged in run 024) comes on top of the arrival at its pin.
+(292 ps at SS, sign-off of run 022, unchanged in run 026) comes on top of the arrival at its pin.
 
 ======== =================== ===================== ===================
 corner   clk, registers      clk, partition pins   ring_clk, registers
 ======== =================== ===================== ===================
-SS       539.0 to 641.3      323.6 to 340.6        274.3 to 334.6
-TT       394.6 to 478.3      241.4 to 263.7        208.6 to 250.8
-FF       310.4 to 388.0      190.6 to 219.2        171.3 to 203.9
+SS       539.0 to 640.9      323.3 to 340.7        274.7 to 333.6
+TT       394.6 to 478.3      241.4 to 263.7        208.9 to 250.0
+FF       310.2 to 387.5      190.6 to 219.2        171.7 to 203.0
 ======== =================== ===================== ===================
 
 
@@ -573,9 +573,11 @@ the specification (Test).
 What was run
 ------------
 
-The figures in these notes come from run 024, in which ``make signoff``
-built both levels and gave SIGNOFF PASS at each, unless another run is
-named. The partition's stages were those of run 022, unchanged. The
+The figures in these notes come from run 026's databases, on which ``make
+signoff`` at commit b91eec9 gave SIGNOFF PASS at both levels, unless
+another run is named. Run 026 rebuilt the top from its routed repair
+stage; its other stages, and the partition's, are those of run 025, which
+repeat the figures of runs 022 and 024. The
 timing of the power handshake is read from the RTL and was not measured.
 
 .. list-table::
@@ -588,45 +590,45 @@ timing of the power handshake is read from the RTL and was not measured.
    * - the bench's runs, among them the workload, MBIST with and without an
        SRAM fault, power-down and resets (a ring reset in mid-traffic among
        them)
-     - 024
+     - 026
      - pass on the RTL and on the final netlists of both levels, in
        sign-off (twelve runs at the top)
    * - coverage and mutants
-     - 024
+     - 026
      - lines and branches 100% at both levels, surviving mutants listed in
        signoff/pending
    * - equivalence, crossings, DRC, LVS
-     - 024
+     - 026
      - pass at both levels
    * - electrical checks
-     - 024
+     - 026
      - pass at both levels
    * - setup and hold at SS and FF
-     - 024
-     - ``wce_part`` +8.8 ps and +15.2 ps, ``songea_wce`` +17.1 ps and
-       +10.2 ps
+     - 026
+     - ``wce_part`` +8.8 ps and +15.2 ps, ``songea_wce`` +16.1 ps and
+       +9.8 ps
    * - clock check (port registers, clock pin slew)
-     - 024
+     - 026
      - pass at both levels. Port registers lie within 19.9 ps
-       (``wce_part``) and 52.8 ps (``songea_wce``) of their mean at SS,
-       against 58.8 ps. Clock pin slew is at most 46.9 ps and 37.8 ps at
+       (``wce_part``) and 52.9 ps (``songea_wce``) of their mean at SS,
+       against 58.8 ps. Clock pin slew is at most 46.9 ps and 38.2 ps at
        TT.
    * - four-state simulations of reset and power-down
-     - 024
+     - 026
      - pass, on the RTL
    * - clamp structure, UPF against the final top netlist and its DEF
-     - 024
+     - 026
      - pass (``make check-clamps``, ``make check-upf``)
    * - scan shift through all 48 chains
-     - 024
+     - 026
      - pass on the final netlists
    * - static IR drop of both rails at 1.25 times the workload power
-     - 024
+     - 026
      - VDD_SW 0.637%, VDD_AO 0.927%, VSS 1.591%, each within 3% and
        within its shares (``make check-ir``)
    * - flat timing
-     - 024
-     - pass in all six sessions (setup +8.8 ps at SS, hold +7.4 ps at FF)
+     - 026
+     - pass in all six sessions (setup +8.8 ps at SS, hold +7.2 ps at FF)
    * - partition utilization
      - 022
      - 53.58%, within 54% plus or minus half a point
@@ -634,7 +636,7 @@ timing of the power handshake is read from the RTL and was not measured.
 No test patterns beyond the scan shift were run, and the four-state
 simulations did not run on the netlists.
 
-Static IR drop of the top by rail, run 024 (``make check-ir``, then ``make
+Static IR drop of the top by rail, run 026 (``make check-ir``, then ``make
 ir-images``), with the partition's own drop added for VDD_SW and VSS:
 
 ======== ========== ============= ================= ==========================
@@ -667,20 +669,22 @@ State of delivery
    * - item
      - state
    * - RTL, testbench, constraints, flow
-     - complete at both levels, built to GDS by ``make signoff`` (run 024,
-       a clone of commit 8da5fff)
+     - complete at both levels, built to GDS by ``make signoff`` (run 025
+       from an empty build folder; run 026 from the top's repair stage,
+       signed off at commit b91eec9)
    * - UPF
      - rtl/songea_wce.upf, which ``make check-upf`` passes on the final top
-       netlist of run 024
+       netlist of run 026
    * - bump map
      - flow/bumps.csv, the map of the 773.150 x 154.630 um die, held to
        the grid and rail rules by ``make check-bumps``
    * - views, routed databases, IR results
-     - built by ``make handoff`` from the databases of run 024. The IR
-       results of run 024 are given above.
+     - built by ``make handoff`` from the databases of run 026. The IR
+       results of run 026 are given above.
    * - sign-off
-     - SIGNOFF PASS at both levels in run 024, and in the release runs
+     - SIGNOFF PASS at both levels on run 026's databases at commit
+       b91eec9 and in run 024, and in the release runs
        (``signoff run --release``) at commit 0a4de71: release 1.0
    * - specification
-     - review rows F1 to F31 (doc/design_review.rst) give each fault with
+     - review rows F1 to F33 (doc/design_review.rst) give each fault with
        its fix and its test or run

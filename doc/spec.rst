@@ -826,7 +826,11 @@ latency match    Every group (the ungated registers of one head, the
 SRAMs            Each SRAM's clock pin has a BUFx4f at the pin, fed from
                  the trunk net nearest in x that arrives early enough, and
                  padded to the target less 60 ps, which leaves its inputs
-                 their 50 ps of hold.
+                 their 50 ps of hold. The stage sorts the distances as
+                 strings, not numbers, and so feeds each SRAM from a net
+                 about 120 um away, over a wire whose delay does not
+                 shrink at FF (review row F29, open); the routed repair
+                 stage mends the hold that this costs.
 ring clock       ``ring_clk`` enters at the west edge and runs to the centre
                  of its registers, where one head carries the tree that
                  the tree builder builds.

@@ -74,6 +74,10 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
                     tree's rules off
                     (SIGNOFF PASS at
                     b91eec9)
+027    songea_wce   trial: SRAM branches     -43.3 (9) -0.043     +6.0   0         0 (8) 119,552 (die)
+                    from near trunk nets;
+                    stopped in the repair
+                    stage (DRT-1231)
 ====== ============ ======================== ========= ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.
@@ -91,5 +95,7 @@ Hold, overflow and DRC are not measured before the clock tree and routing.
     run 021 on).
 (8) the detailed router's own count; sign-off's DRC was not run on the
     top of run 020.
+(9) extracted parasitics and the flow SDC, on the routed top before the
+    repair stage, which stopped; no sign-off run.
 
 Each run has its record in this folder.

@@ -7,9 +7,9 @@ search, and sends the codewords to the write driver as 32 byte lanes. It is
 built in ASAP7 for an 850 MHz core clock, as an always-on top `songea_wce`
 and four copies of the partition `wce_part` on a switched rail.
 
-![routed top](runs/images/025_songea_wce_route.png)
+![routed top](runs/images/026_songea_wce_route.png)
 
-The picture is the routed top of run 025: signal and clock wires in the
+The picture is the routed top of run 026: signal and clock wires in the
 strip and the channels below and between the four partitions, with the
 supply grid and fill hidden.
 
@@ -92,9 +92,12 @@ Open: the surviving mutants, listed in signoff/pending, each kept with
 a proof by `make prove-mutants` that it changes no port while `scan_en`
 is 0 (wce_part 23, 105, 108 and 109 by miters in SBY on one unit's cone
 each, at commit aa68337; wce_part 1 and 4 and songea_wce 2, 98 and 102 by Yosys equivalence,
-98 with `bist_en` held at 0); the tree stage's branch to
-u_obuf0's SRAM, whose long wire made the routed repair necessary (review
-row F29); the port budgets of the flow's two-corner sessions, which
+98 with `bist_en` held at 0); the tree stage's branches to the four SRAMs, fed over wires of about
+120 um because the stage sorts distances as strings, whose delay made
+the routed repair necessary (review row F29: run 027's trial of a fix
+met routed hold without the repair but was not landed); the routed
+repair stage's detailed route, which stopped on DRT-1231 at a pin that
+the repair did not touch in both trials of run 027 (review row F33); the port budgets of the flow's two-corner sessions, which
 count from one reference register for both corners and are met through
 an input offset and the outputs' exclusion from hold repair rather than
 a reference per corner (review rows F28 and F30). Figures that rest on the SRAM's typical-only view are
