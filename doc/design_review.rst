@@ -549,7 +549,13 @@ power-down simulation.
        touch and on a net that it does not route again:
        ``u_dist.part[0].entries[125]_reg/D`` in run 027, 5.4 um from the
        nearest added cell. A site of padding around the added cells
-       changed nothing. The router's cause was not found.
+       changed nothing, and neither did leaving the tree's rules on the
+       routed nets (F32's change undone). A plain detailed route of the
+       trial's routed top, read back with no change, stops on the same
+       pin, so the fault lies in the router's pin access on reading back
+       that routed database, not in the repair; its pin access counts
+       3,967 pins there against 3,976 in the route that made it. The
+       router's cause was not found.
      - None yet. The fault stops the stage, so a run that meets it gives
        no final database; runs 024 to 026 did not meet it. Open.
-     - run 027 (two trials, same pin)
+     - run 027 (four trials, same pin)

@@ -116,15 +116,20 @@ added cell (hold14771) lies 5.4 um away in x (read from the stage's
 state just before the route, by a copy of the stage script that stopped
 there). A second trial that gave each added or resized cell a site of
 padding for its legalisation routed the same 29 nets and stopped on the
-same pin. The cause inside the router was not found; an OpenROAD issue
+same pin. A third, by a copy of the stage script that left the tree's
+rules on the routed nets (review row F32's change undone) and wrote
+nowhere in the build folder, read 589 to 615 markers through its first
+pass, and stopped on the same pin. A fourth, a plain ``detailed_route``
+on the trial's routed top read back with no change (8 threads), counted
+3,967 pins in its pin access, against 3,976 in the route that made the
+database, read 584 markers by 60% of its first pass and stopped on the
+same pin. So the fault comes with reading back this routed database,
+not with the repair. The cause inside the router was not found; an OpenROAD issue
 reports the same message on a pin that pin access had given an access
 point (The-OpenROAD-Project/OpenROAD issue 6344). Review row F33 lists
 the fault.
 
-With the session's time left, no third trial was made: the routed
-repair stage without its rule change of run 026 (review row F32) would
-take about 43 minutes and a sign-off 80 more. The change to the tree
-stage is therefore not in the flow, and run 026's databases stand.
+The change to the tree stage is therefore not in the flow, and run 026's databases stand.
 
 .. image:: images/027_songea_wce_route_trial.png
 
