@@ -95,9 +95,10 @@ each, at commit aa68337; wce_part 1 and 4 and songea_wce 2, 98 and 102 by Yosys 
 98 with `bist_en` held at 0); the tree stage's branches to the four SRAMs, fed over wires of about
 120 um because the stage sorts distances as strings, whose delay made
 the routed repair necessary (review row F29: run 027's trial of a fix
-met routed hold without the repair but was not landed); the routed
-repair stage's detailed route, which stopped on DRT-1231 at a pin that
-the repair did not touch in both trials of run 027 (review row F33); the port budgets of the flow's two-corner sessions, which
+met routed hold without the repair but was not landed); the router's
+pin access on reading back run 027's routed top, which stopped the
+repair stage and a plain detailed route alike with DRT-1231 at a pin that
+the repair did not touch (review row F33); the port budgets of the flow's two-corner sessions, which
 count from one reference register for both corners and are met through
 an input offset and the outputs' exclusion from hold repair rather than
 a reference per corner (review rows F28 and F30). Figures that rest on the SRAM's typical-only view are
@@ -119,7 +120,7 @@ make handoff                             # hand-off views of both levels in buil
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit 9fb03e4 in 23 minutes, beside two sign-off runs (21 steps: lock, model self-test, kit views, vector
+`bash .ci/run` passed on a clean clone of commit c43a6d9 in 16 minutes, beside a trial route (21 steps: lock, model self-test, kit views, vector
 cases, function checks of both levels with the bench's runs and coverage,
 the top's mutants, the partition flow through global placement with its
 checks, early sign-off of both levels, the floorplan, bump and clamp checks
