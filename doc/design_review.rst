@@ -554,7 +554,8 @@ power-down simulation.
        trial's routed top, read back with no change, stops on the same
        pin, so the fault lies in the router's pin access on reading back
        that routed database, not in the repair; its pin access counts
-       3,967 pins there against 3,976 in the route that made it. The
+       3,967 pins there against 3,976 in the route that made it (3,996
+       against 4,000 in runs 025 and 026, which routed on). The
        router's cause was not found.
      - None yet. The fault stops the stage, so a run that meets it gives
        no final database; runs 024 to 026 did not meet it. Open.

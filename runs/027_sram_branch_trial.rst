@@ -122,7 +122,7 @@ nowhere in the build folder, read 589 to 615 markers through its first
 pass, and stopped on the same pin. A fourth, a plain ``detailed_route``
 on the trial's routed top read back with no change (8 threads), counted
 3,967 pins in its pin access, against 3,976 in the route that made the
-database, read 584 markers by 60% of its first pass and stopped on the
+database (runs 025 and 026 count 3,996 against 4,000 and route on), read 584 markers by 60% of its first pass and stopped on the
 same pin. So the fault comes with reading back this routed database,
 not with the repair. The cause inside the router was not found; an OpenROAD issue
 reports the same message on a pin that pin access had given an access
