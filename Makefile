@@ -336,6 +336,7 @@ include flow/signoff_checks.mk
 include flow/handoff.mk
 include flow/ci.mk
 include flow/tests.mk
+include flow/eco.mk
 
 # a variable of the flow, for scripts run by hand
 print-%:

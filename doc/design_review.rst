@@ -13,7 +13,11 @@ A second review of the specification gave rows S1 to S6, whose fixes are in
 the specification. Rows F1 to F9 come from cases worked through the
 specification as it stands now, and their fixes are in the specification.
 Rows F10 to F16 come from the physical design runs, and F17 to F19 from reading the interface against the RTL. Later work that changes
-the architecture is reviewed in the same way.
+the architecture is reviewed in the same way. Rows E1 to E5 come from a
+review of ECO 1 (lane credit overflow, release 1.1) before its patch was
+written, in which the change was worked through the interface, the status
+transfer, the resets and the credit load, partly in simulation of the
+planned RTL.
 
 The bench runs named below are those of tb/wce_tb.sv. The project's own
 checks are the floorplan check (scripts/check_floorplan), the bump-map
@@ -560,3 +564,53 @@ power-down simulation.
      - None yet. The fault stops the stage, so a run that meets it gives
        no final database; runs 024 to 026 did not meet it. Open.
      - run 027 (four trials, same pin)
+   * - E1
+     - medium
+     - Before the credit load after a core reset, a lane's count takes
+       returned credits from 0 as it does after the load. With
+       ``out_credit`` held high from edge 1 of a core reset alone and the
+       request toggle at 0, the count reached 15 at edge 18, the next
+       credit was dropped and LANE_STATUS read 0x01 although the interface
+       said only that credits before the load are lost.
+     - The interface states that a sixteenth credit before the load is
+       dropped and sets CREDIT_ERR, since the write driver must reset its
+       credit state with ``rst_n`` and such a credit is an error of the
+       driver. The RTL takes no extra register for it.
+     - ECO 1 bench, credits run (credits before the load)
+   * - E2
+     - medium
+     - The first status copy after a ring reset carries status that the clk
+       domain sampled as the ring reset began. With a 4-cycle ring reset and
+       a credit dropped during it, reads 8.4 and 9.4 ring cycles after the
+       drop still returned 0x00, against the bound of eight ring cycles.
+       DROP, COMMIT and MBIST_STATUS behave the same in release 1.0.
+     - The interface and specification give the bound of eight cycles from
+       the second transfer after a ring reset on. The RTL is unchanged, since
+       a change to the status capture would also change the other status
+       registers, which ECO 1 keeps as they are.
+     - ECO 1 bench, ring run (CREDIT_ERR across ``ring_rst_n`` alone)
+   * - E3
+     - medium
+     - The plan put six new registers in the routed top with no scan
+       stitching, which would leave the statement that every register but
+       the reset synchronisers is on a chain false.
+     - The six registers of ECO 1 stay off the scan chains, and the
+       specification lists them. The released chains keep their length and
+       order, so the scan patterns of release 1.0 stay valid for release
+       1.1. The scan shift check runs on the ECO netlist.
+     - scan shift check on the ECO top
+   * - E4
+     - low
+     - A registered drop term would add one or two clk cycles to the age of
+       CREDIT_ERR at a read, past eight ring cycles.
+     - The flag is set from the lanes' drop terms directly, one clk edge
+       after the drop.
+     - ECO 1 bench, credits run (read within the copy time)
+   * - E5
+     - low
+     - The interface still described the wrapping count, listed 0x0D as
+       unused and gave no LANE_STATUS row, the specification gave the status
+       age as about 10 ring cycles, and the bench expected 0x0D to read 0.
+     - The interface, specification and bench patch describe release 1.1,
+       and note where release 1.0 differs.
+     - ECO 1 bench, ring run (register map)

@@ -123,16 +123,22 @@ Each lane keeps a 4-bit credit count. A byte costs one credit when the lane
 reads it from its buffer, at the edge before the one at which its
 ``out_valid`` rises. A pulse of one cycle on ``out_credit[k]`` returns one
 credit at the edge that samples it, and a level held for n cycles returns n
-credits. A lane reads a byte only while its count is above zero. The count
-wraps from 15 to 0, so the write driver must return exactly one credit for
-each byte that it has taken.
+credits. A lane reads a byte only while its count is above zero. The write
+driver must return exactly one credit for each byte that it has taken. A
+credit that would take the count above 15 is dropped, the count stays at 15
+and LANE_STATUS.CREDIT_ERR is set. A credit returned at a count of 15 at
+the edge of a byte's read leaves the count at 15 and is no error. In
+release 1.0 the count wraps from 15 to 0 instead, and the lane stops until
+the next core reset.
 
 The count is 0 after a core reset. It is loaded from the clk copy of
 LANE_CREDIT at the edge after the one at which the clk domain takes its
 first configuration update following the reset, and only then, so a later
 write of LANE_CREDIT has no effect until the next core reset. A LANE_CREDIT
 of 0 at that load stops every lane until the next core reset. Credits
-returned before the load are lost. ``out_valid`` is 0 while ``rst_n`` is
+returned before the load are lost. The count takes them as it does after
+the load, so a sixteenth credit returned to a lane before the load is
+dropped and sets CREDIT_ERR. ``out_valid`` is 0 while ``rst_n`` is
 asserted, and ``out_data`` is undefined after a core reset until the lane's
 first byte. The write driver must reset its lane buffers and its credit
 state with ``rst_n``.
@@ -253,13 +259,15 @@ address name            access reset   content
 0x0B    MBIST_FAIL1     RO     0x00    bits 3:0, fail bits of SRAMs 8 to 11
 0x0C    PWR_STATUS      RO     0x00    bit 0 PART_ON (clamp flop set), bit 1
                                        ACK (``pwr_off_ack``), bit 2 CFG_VALID
+0x0D    LANE_STATUS     RO     0x00    bit 0 CREDIT_ERR, a credit was dropped
+                                       on some lane (release 1.1)
 0x10    DROP_LO         RO     0x00    dropped blocks, bits 7:0
 0x11    DROP_HI         RO     0x00    dropped blocks, bits 15:8
 0x12    COMMIT_LO       RO     0x00    committed codewords, bits 7:0
 0x13    COMMIT_HI       RO     0x00    committed codewords, bits 15:8
 ======= =============== ====== ======= =========================================
 
-Every other address (0x06, 0x07, 0x0D to 0x0F and 0x14 to 0xFF) reads as 0
+Every other address (0x06, 0x07, 0x0E, 0x0F and 0x14 to 0xFF) reads as 0
 and ignores writes, as do the RO registers. A write of bit 0 as 0 to
 MBIST_CTRL has no effect.
 
@@ -290,12 +298,16 @@ Registers 0x09 to 0x13 are copies of clk-domain status. The clk domain
 sends its status in a continuous series of transfers, a new copy every three
 or four ring_clk cycles, so a value read was sampled at most eight ring_clk
 cycles before the read's data byte. The copy reads as 0 after ``ring_rst_n``
-until the first transfer after it. During a core reset, and until the first
-transfer after it, a read returns either the status from before the reset or
-0 in every bit. DROP and COMMIT count modulo 65,536, are cleared by
-``rst_n`` alone, and are read one byte at a time, so the two bytes of a
+until the first transfer after it. That first transfer can carry status
+that the clk domain sampled as the ring reset began, so after a ring reset the
+bound of eight cycles holds from the second transfer on. During a core reset, and until the first transfer after it, a
+read returns either the status from before the reset or 0 in every bit.
+DROP, COMMIT and CREDIT_ERR are cleared by ``rst_n`` alone. DROP and COMMIT
+count modulo 65,536 and are read one byte at a time, so the two bytes of a
 count can come from different copies. DROP counts the blocks discarded by
-power-downs, and COMMIT the codewords of all four partitions.
+power-downs, and COMMIT the codewords of all four partitions. CREDIT_ERR
+is set at the edge after a lane drops a credit, on any of the 32 lanes, and
+stays set until the next core reset.
 
 MBIST
 ~~~~~
@@ -478,7 +490,10 @@ Buffers and lanes
      - The count rises by one, since the byte's credit was taken at the
        edge before.
    * - credit returned at a count of 15
-     - The count wraps to 0 and the lane stops.
+     - The credit is dropped, the count stays at 15 and CREDIT_ERR is set
+       (release 1.0: the count wraps to 0 and the lane stops).
+   * - credit returned at a count of 15 at the edge of a byte's read
+     - The count stays at 15, and CREDIT_ERR is unchanged.
    * - credit returned before or at the credit load
      - The credit is lost, and the count takes LANE_CREDIT.
    * - bytes of different lanes

@@ -382,7 +382,8 @@ request, and the clk side takes the copy when it sees the toggle through two
 stages and returns the toggle as the acknowledge. A write that arrives during
 a transfer is sent in a further transfer when the acknowledge returns. The
 status of the clk domain comes back the same way, in a continuous series of
-transfers, so a status register is at most about 10 ring cycles old.
+transfers, so a status register is at most eight ring cycles old, except for
+the first copy after a ring reset (interface description, Status copies).
 
 After a reset of either domain alone the two copies are made equal again.
 The clk domain marks its copy invalid at reset, and the ring sends an update
@@ -891,7 +892,10 @@ no kit scan flop has. They stay off the chains, and ``rst_n`` and
 ``ring_rst_n`` are held high during scan test. Clock gates are ``wce_icg``
 wrappers with ``scan_en`` on their test enable, so every gated flop shifts.
 The chains are stitched after placement, in each partition and in the top,
-and each chain stays within one clock and one power domain.
+and each chain stays within one clock and one power domain. The six
+registers that ECO 1 adds in release 1.1 (the credit error flag of each
+output buffer and bit 51 of both status copies) are plain flops off the
+chains, so that the chains of release 1.0 and their patterns stay valid.
 
 ============== ====== ======================== =========== ===========
 domain         chains scan_in and scan_out     flops each  flops
