@@ -244,14 +244,17 @@ signoff-part: part-final
 signoff-top: top-final signoff-part
 	$(SIGNOFF_RUN) signoff/$(TOP_TOP).toml --out $(BUILD)/signoff/$(TOP_TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	  echo $$? > $(BUILD)/signoff/$(TOP_TOP).status
-signoff: signoff-part signoff-top
+signoff: signoff-part signoff-top $(foreach eco,$(ECOS),signoff-$(eco))
 	@failed=""; \
-	for level in $(PART_TOP) $(TOP_TOP); do \
+	for level in $(PART_TOP) $(TOP_TOP) $(foreach eco,$(ECOS),$(TOP_TOP)_$(eco)); do \
 	  [ "$$(cat $(BUILD)/signoff/$$level.status 2> /dev/null)" = 0 ] || failed="$$failed $$level"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(foreach eco,$(ECOS),for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS_$(eco)) || failed="$$failed $(eco):$$check"; \
+	done; )\
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and own check passed"
 

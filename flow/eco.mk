@@ -57,3 +57,35 @@ endef
 
 $(foreach name,$(ECOS),$(eval $(call functional_eco,$(name))))
 $(foreach name,$(ECOS),$(eval $(call stream,$(E_$(name)),$(TOP_PART_LEF),$(TOP_TOP),$(P)/6_final.gds)))
+
+# Sign-off of each ECO's top after the released top's, since two top
+# sign-offs side by side may overrun the machine's memory, and the ECO's
+# route before both, since the router must not run beside a top sign-off
+define eco_signoff
+signoff-$(1): $(1)-final signoff-part signoff-top
+	$$(SIGNOFF_RUN) signoff/$(TOP_TOP)_$(1).toml --out $$(BUILD)/signoff/$(TOP_TOP)_$(1) -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS); \
+	  echo $$$$? > $$(BUILD)/signoff/$(TOP_TOP)_$(1).status
+signoff-top: | $(1)-final
+
+# the project's own checks on the ECO's top, with the patched RTL
+ECO_CHECK_VARS_$(1) = CHECKS=$$(BUILD)/checks_$(1) TOP_NETLIST=$$(E_$(1))/6_final.v CHECK_TOP=$$(E_$(1))/6_final \
+  CHECK_TOP_DB=$$(E_$(1))/6_final.odb IR_TOP_POWER=$$(BUILD)/signoff/$(TOP_TOP)_$(1)/power/instances.tsv \
+  TOP_RTL='$$(patsubst rtl/%,$$(E_$(1))/src/rtl/%,$$(TOP_RTL))'
+endef
+$(foreach name,$(ECOS),$(eval $(call eco_signoff,$(name))))
+
+# an ECO's top views and hand-off files, beside the released levels', with
+# the released top's constraints
+define eco_handoff
+$$(E_$(1))/$(TOP_TOP)_$(1).lef: $$(E_$(1))/6_final.odb flow/part_abstract.tcl
+	IN=$$< OUT=$$@ openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $$(E_$(1))/logs/abstract.log \
+	  flow/part_abstract.tcl > /dev/null
+$$(E_$(1))/$(TOP_TOP)_$(1)_%.lib: $$(E_$(1))/6_final.odb flow/part_view.tcl $(TOP_SDC_VIEW) $(P)/$(PART_TOP)_%.lib $(FAST_COMB_LIBS) $(TYPICAL_COMB_LIBS)
+	IN=$$< OUT=$$@ TOP=$(TOP_TOP) SDC=$(TOP_SDC_VIEW) CORNER=$$* VIEW_LIBS='$$(VIEW_LIBS_$$*) $(P)/$(PART_TOP)_$$*.lib' \
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $$(E_$(1))/logs/view_$$*.log flow/part_view.tcl > /dev/null
+HANDOFF_SDC_LIBS_$(TOP_TOP)_$(1) = $$(HANDOFF_SDC_LIBS_$(TOP_TOP))
+$$(eval $$(call handoff_level,$$(E_$(1)),$(TOP_TOP)_$(1),func pdoff shift,$(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB),$(TOP_TOP)))
+endef
+$(foreach name,$(ECOS),$(eval $(call eco_handoff,$(name))))
+handoff: $(foreach name,$(ECOS),$(foreach suffix,.odb .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib \
+  _$(corner).spef) $(foreach mode,func pdoff shift,_$(mode).sdc),$(HANDOFF)/$(TOP_TOP)_$(name)/$(TOP_TOP)_$(name)$(suffix)))

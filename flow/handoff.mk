@@ -30,7 +30,8 @@ SIGNOFF_CORNER_fast = FF
 HANDOFF_SDC_LIBS_$(PART_TOP) = LIBS='$(LIBS)' FAST_LIBS='$(FAST_LIBS)'
 HANDOFF_SDC_LIBS_$(TOP_TOP) = LIBS='$(LIBS) $(TOP_PART_LIB)' FAST_LIBS='$(FAST_LIBS) $(TOP_PART_FAST_LIB)'
 
-# level folder, level, modes, inputs of the mode constraints beyond the database
+# level folder, level, modes, inputs of the mode constraints beyond the
+# database, and the constraints' name where it is not the level's
 define handoff_level
 $(HANDOFF)/$(2)/$(2).odb $(HANDOFF)/$(2)/$(2).gds: $(HANDOFF)/$(2)/$(2).%: $(1)/6_final.%
 	@mkdir -p $$(dir $$@)
@@ -50,9 +51,9 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(2)/$(2)_$(corner).spef): $(HAND
 	@mkdir -p $$(dir $$@)
 	cp $(BUILD)/signoff/$(2)/parasitics/$$(SIGNOFF_CORNER_$$*).spef $$@
 $(foreach mode,$(3),$(HANDOFF)/$(2)/$(2)_$(mode).sdc): $(HANDOFF)/$(2)/$(2)_%.sdc: $(1)/6_final.odb \
-  constraints/$(2)_%.sdc flow/handoff_sdc.tcl $(4) $(FAST_COMB_LIBS)
+  constraints/$(or $(5),$(2))_%.sdc flow/handoff_sdc.tcl $(4) $(FAST_COMB_LIBS)
 	@mkdir -p $$(dir $$@) $(HANDOFF)/logs
-	IN=$(1)/6_final.odb OUT=$$@ SDC=constraints/$(2)_$$*.sdc THREADS=$(THREADS) $$(HANDOFF_SDC_LIBS_$(2)) \
+	IN=$(1)/6_final.odb OUT=$$@ SDC=constraints/$(or $(5),$(2))_$$*.sdc THREADS=$(THREADS) $$(HANDOFF_SDC_LIBS_$(2)) \
 	openroad -no_init -no_splash -threads $(THREADS) -exit -log $(HANDOFF)/logs/$(2)_$$*_sdc.log \
 	  flow/handoff_sdc.tcl > /dev/null
 HANDOFF_FILES += $(foreach suffix,.odb .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
