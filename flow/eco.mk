@@ -35,8 +35,8 @@ $$(E_$(1))/cones.tcl: $$(E_$(1))/synth.v $(T)/synth.v flow/eco_cones.py
 
 # the patched cones in the released top's final database, placed in free
 # sites with every start cell locked, and routed where pins changed
-$$(E_$(1))/keys/1_insert: $(T)/6_final.odb $$(E_$(1))/cones.tcl flow/eco_insert.tcl flow/load_corners.tcl flow/legalize.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) FORCE
-	$$(call key,$(T)/6_final.odb $$(E_$(1))/cones.tcl flow/eco_insert.tcl flow/load_corners.tcl flow/legalize.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB),$$(TOP_SETTINGS))
+$$(E_$(1))/keys/1_insert: $(T)/6_final.odb $$(E_$(1))/cones.tcl flow/eco_insert.tcl flow/route_retry.tcl flow/load_corners.tcl flow/legalize.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) FORCE
+	$$(call key,$(T)/6_final.odb $$(E_$(1))/cones.tcl flow/eco_insert.tcl flow/route_retry.tcl flow/load_corners.tcl flow/legalize.tcl $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB),$$(TOP_SETTINGS))
 $$(E_$(1))/1_insert.odb: $$(E_$(1))/keys/1_insert $(FAST_COMB_LIBS)
 	@mkdir -p $$(E_$(1))/logs
 	IN=$(T)/6_final.odb OUT=$$@ CONES=$$(E_$(1))/cones.tcl ECO=$(1) TOP=$(TOP_TOP) SDC=$(TOP_SDC) CLOCK_TREE_BUILT=1 \

@@ -309,31 +309,9 @@ puts "nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 elapsed "global route"
 
-# The router can stop on a pin without an access point of a net that is
-# not routed again, reading the routed database back. The net at that pin
-# is routed again with the rest, and the route starts over.
-set retries 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![regexp {Pin (\S+) does not have access point} $text -> pin_name] || [incr retries] > 5} {
-    error "eco: detailed route stopped: $message"
-  }
-  set separator [string last / $pin_name]
-  set inst [find_inst [string map {\\ {}} [string range $pin_name 0 [expr {$separator - 1}]]]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-  puts "DRT-1231 on $pin_name: net [$net getName] routed again"
-  global_route -start_incremental
-  odb::dbWire_destroy [$net getWire]
-  global_route -end_incremental
-}
+source [file join [file dirname [info script]] route_retry.tcl]
+set retries [detailed_route_retry -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
+puts "routes started again after DRT-1231: $retries"
 elapsed "detailed route"
 
 filler_placement $::env(FILL_CELLS)

@@ -77,7 +77,7 @@ $(eval $(call top_stage_corners,5_2_route,detail_route,$(T)/5_1_grt.odb,CLOCK_TR
 # the nets that it changed, with parasitics extracted in a session ahead of
 # it; never beside a sign-off run of the top, since the two together
 # overran the machine's memory
-TOP_REPAIR_INPUTS = $(T)/5_2_route.odb flow/extract.tcl flow/top_repair.tcl flow/load_corners.tcl flow/legalize.tcl \
+TOP_REPAIR_INPUTS = $(T)/5_2_route.odb flow/extract.tcl flow/top_repair.tcl flow/route_retry.tcl flow/load_corners.tcl flow/legalize.tcl \
   $(TOP_SDC_FILES) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB)
 TOP_REPAIR_SETTINGS = CLOCK_TREE_BUILT=1 MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) REPAIR=$(TOP_REPAIR) \
   REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN_PS)

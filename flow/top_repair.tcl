@@ -131,7 +131,9 @@ foreach net [$block getNets] {
   }
 }
 puts "non-default rules taken off routed nets for the route: [dict size $rules]"
-detailed_route -output_drc $reports/5_3_repair_drc.rpt -drc_report_iter_step 1 -verbose 1
+source [file join [file dirname [info script]] route_retry.tcl]
+set retries [detailed_route_retry -output_drc $reports/5_3_repair_drc.rpt -drc_report_iter_step 1 -verbose 1]
+puts "routes started again after DRT-1231: $retries"
 foreach {name rule} $rules {
   [$block findNet $name] setNonDefaultRule $rule
 }
