@@ -561,9 +561,19 @@ power-down simulation.
        3,967 pins there against 3,976 in the route that made it (3,996
        against 4,000 in runs 025 and 026, which routed on). The
        router's cause was not found.
-     - None yet. The fault stops the stage, so a run that meets it gives
-       no final database; runs 024 to 026 did not meet it. Open.
-     - run 027 (four trials, same pin)
+     - The router's source gives the mechanism. In search and repair, a
+       routed net's pin joins a worker when the net's wire ends on it
+       inside the worker's box, and the worker then keeps only those of
+       the pin's access points that lie inside its box, stopping with
+       DRT-1231 when none does. Read back, the pin access analysis runs
+       again and can give a pin other access points than those the wire
+       was routed to, as the differing pin counts show. Routing the net
+       again from its guides takes it out of that case. The repair stage
+       and the ECO stage therefore catch DRT-1231, destroy the wires of the
+       net at the named pin, route it globally again and start the detailed
+       route over, at most five times (flow/route_retry.tcl). Open until a
+       run shows the retry on a database that stops.
+     - run 027 (four trials, same pin); the retry has not yet met the fault
    * - E1
      - medium
      - Before the credit load after a core reset, a lane's count takes
