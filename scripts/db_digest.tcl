@@ -1,6 +1,7 @@
 # Digest of a database's cells, connections and wires, to find the first
+# stage at which two builds differ. Prints one line for each.
 package require sha256
-# stage at which two builds differ. Prints one line per part and a total.
+
 read_db $::env(DB)
 set block [ord::get_db_block]
 
