@@ -13,31 +13,14 @@ The picture is the routed top of run 026: signal and clock wires in the
 strip and the channels below and between the four partitions, with the
 supply grid and fill hidden.
 
-**Status: signed off at commit b91eec9 (run 026's databases): `make -j2 SIGNOFF_FLAGS=--record signoff` gave SIGNOFF PASS at both levels and every own check passed. Earlier: run 025 at commit 94c28ae, with release runs passing on its databases at commits 9fb03e4 and 1c3f44b; Release 1.0 stands at commit 0a4de71.**
-Run 026 rebuilt the top from its routed repair stage after commit bd265d7
-(review row F32), whose detailed route now takes 9.5 minutes where it took
-42.5; the flow has not changed since. At commit b91eec9 the make kept
-every stage key of run 026, ran the partition's sign-off (26 checks
-passed), the top's (28 passed, levels among them) and every own check:
-the final floorplan, the bump map, the clamps, the scan shift on the
-final netlists, both four-state simulations, flat timing in all six
-sessions, the SLVT share, the IR drop of both rails and the UPF. Both
-sign-offs read `N/A lock`, since the clone had no lock folder beside it
-when they started; `signoff lock` in that clone gave LOCK PASS. An
-earlier make at commit bd265d7 failed the partition's mutant bar under
-the machine's load (83.3%), which passed when run again alone (run 026's
-record). Run 025 built both levels with `make signoff` in a clone of
-commit 94c28ae whose build folder began empty (the partition's stages
-and the top's synthesis made first by `make part-final top-synth` at
-commit 056c139 in the same folder, with the same inputs), at the outline
-of 773.150 x 154.630 um (119,552 um2), and gave SIGNOFF PASS at both
-levels; the release runs (`signoff run signoff/NAME.toml --release`) on
-its databases passed at commits 9fb03e4 (partition, 28 checks) and
-1c3f44b (top, 30 checks, record 17 of 17 compared). Release 1.0 at
-commit 0a4de71 rests on run 024's databases.
-RTL freeze is declared at commit 8561dcd: an RTL change after it needs a
-reason from a report, a review or a failing test, written in its commit
-(review rows F17, F18 and F27 changed the top after it).
+**Status: Release 1.0 is signed off.** At commit b91eec9, on run 026's
+databases, `make signoff` gave SIGNOFF PASS for `wce_part` and
+`songea_wce` and every own check passed. Release 1.1 adds ECO 1 (lane
+credit overflow, LANE_STATUS at 0x0D) as a scripted ECO on the released
+top. Its patches, stage and sign-off configuration are in place, but no
+ECO top has been built or signed off yet, so release 1.1 is open. The
+review rows that stay open are listed below, and the history of the runs
+is in runs/index.rst.
 
 ## Targets and results
 
