@@ -28,6 +28,23 @@ slow corner (SS, 0.63 V, 100 C) and the fast corner (FF). The kit's
 fakeram_256x64 has a typical view only, so every figure that rests on it is
 an estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which drops a lane credit that
+would take the lane's count above 15 and reports it in LANE_STATUS
+(0x0D) instead of letting the count wrap (interface description, write
+driver port). The ports, pin order, outline, bumps, power intent and
+partitions are those of release 1.0, so an integrator replaces the
+``songea_wce`` views alone, with those of ``songea_wce_eco1`` in the
+hand-off folder, and keeps the ``wce_part`` views. Firmware can read
+LANE_STATUS to find a write driver that returns more credits than it took
+bytes. The six registers that ECO 1 adds are off the scan chains, so the
+scan patterns of release 1.0 apply unchanged. The ECO top is made by a
+script on the release 1.0 top's final database, which takes the changed
+logic in without moving any cell of release 1.0 (runs/index.rst names the
+run that made it).
+
 
 Hand-off files
 --------------
