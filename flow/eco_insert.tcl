@@ -309,6 +309,12 @@ puts "nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 elapsed "global route"
 
+# a trial on a database before detailed routing stops after global route
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+  puts "trial: detailed route left out"
+  write_db $::env(OUT)
+  exit
+}
 source [file join [file dirname [info script]] route_retry.tcl]
 set retries [detailed_route_retry -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
 puts "routes started again after DRT-1231: $retries"
