@@ -991,6 +991,37 @@ and only the project's own runs below read it. The window run of the top's
 bench starts with the same sweep on all four partitions, timed from the
 opening of the clamps, in three rounds of 640 cycles.
 
+Search cases
+~~~~~~~~~~~~
+
+The window run holds the cases that aim at single terms of the path
+score. Each block is a data set of its own, so a search scores block i
+alone, and the bench's model of the committed states gives the state that
+each block is built on.
+
+=================== ============ ================================================
+case                weights      blocks
+=================== ============ ================================================
+running-sum         1, 0, 0      for every head, every bit place and both signs,
+extremes                         a candidate whose running sum reaches its
+                                 largest magnitude at that place alone and which
+                                 loses the search by one step of the sum
+long runs           0, 15, 0 and one inner run of each length from 32 to 63
+                    0, 15, 1     under each head, which the search must reject
+planted runs        0, 15, 0 and a run of four at every place under each head
+                    1, 15, 0
+=================== ============ ================================================
+
+A running sum counted one step short at any place of any candidate
+therefore changes a choice, and so does a run of 32 to 63 bits counted
+short. The extremes cannot be built at the first places where the head
+bits rule them out or no other candidate comes within one step, and the
+run fails if one is missing from place 10 on (1,000 of the 1,072 are built
+with seed 3). The extremes and the long runs follow the sweep directly, so
+that a miscount shows early in the run. Blocks of the extremes, and of the
+planted runs with a running-sum weight, go to one partition each in turn,
+the other cases to every partition.
+
 MBIST faults
 ~~~~~~~~~~~~
 
@@ -1063,7 +1094,7 @@ check-reset-bad      without the ring reset term of ``in_ready`` and
                      mbist run fails for want of REFUSED, and with updates
                      taken during the ring reset the ring run fails on the
                      reset_configuration rule (tests/cases/reset_bad)
-check-mutants        each survivor of run 019's mutant draws that a run now
+check-mutants        each survivor of the mutant draws that a run now
                      catches, applied by hand (tests/cases/mutants/NAME with a
                      plusargs file), fails that run with the expected message
 prove-mutants        each survivor with a proof.tcl or a proof.sby is proved,
@@ -1193,6 +1224,21 @@ Sign-off's own proofs of its draw did not decide wce_part
 1 and 4 within their time in runs 021, 024 and 025 and decided both in run
 022, so sign-off counts them as survivors in those runs, while the proofs
 part_001 and part_004 of ``make prove-mutants`` decide them.
+
+Run 026's first sign-off of the partition, on a loaded machine, also
+counted wce_part 7, 13 and 35 as survivors. wce_part 13 sets bit 1 of the
+lead in the sum that ``bridge_over_b`` compares, in nibble 1 of byte 5 of
+analyser 6. A pair's lead is 1 or 2, so the sum becomes 3 or 4 and stays at
+or above the pair's longest run, as in wce_part 1, and no port can change.
+Sign-off's own proof did not decide it within its time in run 026, and
+case part_013 proves it. wce_part 7 drops bit 5 of analyser 7's longest run, so a run of
+32 to 63 bits counts 32 short, and wce_part 35 takes the highest prefix of
+the first pair of byte 1 in analyser 1 from the pair's end when its second
+bit is 0, so a running sum whose largest value lies at codeword bit 11
+counts one short. The window run caught them only at cycles 96,105 and
+71,949, late in its longest run. The search cases now catch them at
+cycles 35,707 (long runs) and 4,544 (running-sum extremes), and cases
+part_007 and part_035 of ``make check-mutants`` hold them.
 
 Two attempts on wce_part 23, 105, 108 and 109 by Yosys equivalence were
 undecided, and their cases keep them as attempt.tcl. The proofs that stand

@@ -493,15 +493,20 @@ module wce_tb;
     end
   endfunction
 
-  // every head and place of a run of four, each block a data set of its own, spread over the tracks of each partition
-  function automatic void queue_planted();
+  // every head and place of a run of four, each block a data set of its own, spread over the tracks of each
+  // partition, or with spread over the partitions as well, one partition a place
+  function automatic void queue_planted(input bit spread);
     int index;
     index = 0;
     /*verilator unroll_disable*/
     for (int head = 0; head < 8; head++) begin
       for (int place = 0; place <= 60; place++) begin
         for (int p = 0; p < 4; p++) begin
-          queue_block(8 * p + index % 8, planted_data(3'(head), place, 4), 1'b1);
+          if (!spread) begin
+            queue_block(8 * p + index % 8, planted_data(3'(head), place, 4), 1'b1);
+          end else if (p == index % 4) begin
+            queue_block(8 * p + (index / 4) % 8, planted_data(3'(head), place, 4), 1'b1);
+          end
         end
         index++;
       end
@@ -532,6 +537,143 @@ module wce_tb;
     for (int t = 0; t < TRACKS; t++) begin
       queue_set(t, blocks, with_last);
     end
+  endfunction
+
+  // committed state of each track once the blocks queued so far are committed, for blocks built on it
+  track_state_t plan_state [TRACKS];
+
+  function automatic int peak_of(input logic [66:0] c, input int rds);
+    int sum;
+    int peak;
+    sum = rds;
+    peak = 0;
+    for (int k = 0; k < 67; k++) begin
+      sum += c[k] ? 1 : -1;
+      if (sum > peak) peak = sum;
+      if (-sum > peak) peak = -sum;
+    end
+    return peak;
+  endfunction
+
+  // candidate of a head whose running sum from rds stays within height - 1 of zero except at one place,
+  // where it reaches sign x height
+  function automatic bit extreme_candidate(input int rds, input logic [2:0] head, input int place, input int sign,
+                                           input int height, output logic [66:0] c);
+    int sum;
+    int target;
+    int distance;
+    bit up;
+    bit down;
+    sum = rds;
+    target = sign * (height - 1);
+    c = 67'd0;
+    for (int k = 0; k < 67; k++) begin
+      if (k < 3) begin
+        c[k] = head[k];
+      end else if (k == place) begin
+        c[k] = sign > 0;
+      end else begin
+        up = sum + 1 < height;
+        down = sum - 1 > -height;
+        if (k < place) begin
+          distance = target - sum - 1;
+          if (distance < 0) distance = -distance;
+          up &= distance <= place - 1 - k;
+          distance = target - sum + 1;
+          if (distance < 0) distance = -distance;
+          down &= distance <= place - 1 - k;
+        end
+        if (!up && !down) return 1'b0;
+        c[k] = (up && down) ? 1'(random_word()) : up;
+      end
+      sum += c[k] ? 1 : -1;
+      if (k == place) begin
+        if (sum != sign * height) return 1'b0;
+      end else if (sum >= height || sum <= -height) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // a block for track t whose candidate of one head has the running sum's largest magnitude at one place
+  // only, and which that candidate loses by one step of the sum under the running-sum weight alone, so a
+  // sum counted one step short at that place would choose it. The winner's sum is kept near zero in most
+  // attempts, so that every place stays within reach for the track's next block.
+  function automatic bit peak_block(input int t, input logic [2:0] head, input int place, input int sign,
+                                    output logic [63:0] data);
+    logic [66:0] c;
+    logic [63:0] base;
+    int rds;
+    int height;
+    int peaks [8];
+    int below;
+    int above;
+    int winner;
+    int finish;
+    rds = plan_state[t].rds;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      height = ((rds < 0) ? -rds : rds) + 1 + random_below(14);
+      if (((height + rds + place + 1) & 1) != 0) height++;
+      if (!extreme_candidate(rds, head, place, sign, height, c)) continue;
+      data = data_of(c[66:3], head);
+      base = base_of(data);
+      if (candidate_of(base, head) !== c) abort("peak case: the block does not give the candidate it was built for");
+      below = 1 << 30;
+      above = 1 << 30;
+      winner = 0;
+      for (int g = 0; g < 8; g++) begin
+        peaks[g] = peak_of(candidate_of(base, 3'(g)), rds);
+        if (g < int'(head) && peaks[g] < below) below = peaks[g];
+        if (g > int'(head) && peaks[g] < above) above = peaks[g];
+        if (peaks[g] < peaks[winner]) winner = g;
+      end
+      if (below < height || above < height - 1 || (below != height && above != height - 1)) continue;
+      finish = rds + 2 * $countones(candidate_of(base, 3'(winner))) - 67;
+      if (attempt < 100 && (finish > 3 || finish < -3)) continue;
+      plan_state[t] = committed(plan_state[t], candidate_of(base, 3'(winner)));
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // every place of the running sum's extreme, both signs, under each head, each block a data set of its own
+  // on one of four tracks of one partition in turn. Extremes at the first places that the head bits rule out
+  // or that leave no competitor one step away are skipped, and from place 10 on every one must be built.
+  function automatic void queue_peaks();
+    int index;
+    int built;
+    int t;
+    bit found;
+    logic [63:0] data;
+    for (int track = 0; track < TRACKS; track++) begin
+      if (source_count[track] > 0 || pending_count[track] > 0) abort("peak cases need every track's blocks committed");
+      plan_state[track] = track_state[track];
+    end
+    index = 0;
+    built = 0;
+    /*verilator unroll_disable*/
+    for (int head = 0; head < 8; head++) begin
+      for (int place = 0; place < 67; place++) begin
+        for (int sign = 1; sign >= -1; sign -= 2) begin
+          found = 1'b0;
+          for (int turn = 0; turn < 4 && !found; turn++) begin
+            t = 8 * (index % 4) + (index / 4 + 3 * turn) % 8;
+            if (peak_block(t, 3'(head), place, sign, data)) begin
+              queue_block(t, data, 1'b1);
+              found = 1'b1;
+            end
+          end
+          if (found) begin
+            built++;
+          end else if (place >= 10) begin
+            fail($sformatf("no peak case for head %0d, place %0d and sign %0d", head, place, sign));
+          end
+          index++;
+        end
+      end
+    end
+    $display("peak cases: %0d of %0d built", built, index);
   endfunction
 
   // reference model
@@ -2398,6 +2540,23 @@ module wce_tb;
     power_on(1'b0);
     credit_mode = CREDIT_PROMPT;
     slot_sweep();
+
+    // the running sum's extreme at every place, one step from deciding, and then long inner runs, rejected by
+    // the run term alone and with a parity weight. These come first, so that a miscounted analyser position
+    // shows early in the run.
+    beat_mode = BEAT_RANDOM;
+    gap_percent = 0;
+    empty_percent = 0;
+    set_weights(1, 0, 0);
+    queue_peaks();
+    wait_drained(30000, "running-sum extremes");
+    set_weights(0, 15, 0);
+    queue_long_runs();
+    wait_drained(30000, "long runs");
+    set_weights(0, 15, 1);
+    queue_long_runs();
+    wait_drained(30000, "long runs with a parity weight");
+
     credit_mode = CREDIT_SLOW;
     slow_delay = 30;
     beat_mode = BEAT_RANDOM;
@@ -2462,23 +2621,17 @@ module wce_tb;
     wait_drained(12000, "run data");
     data_style = DATA_MIXED;
 
-    // planted runs, chosen by the run term alone and then with a small running-sum weight breaking its ties
+    // planted runs, chosen by the run term alone in every partition, and then with a small running-sum weight
+    // breaking its ties, each place in one partition
     credit_mode = CREDIT_PROMPT;
     gap_percent = 0;
     set_weights(0, 15, 0);
-    queue_planted();
+    queue_planted(1'b0);
     wait_drained(30000, "planted runs");
     set_weights(1, 15, 0);
-    queue_planted();
+    queue_planted(1'b1);
     wait_drained(30000, "planted runs with a running-sum weight");
 
-    // long inner runs, rejected by the run term alone and then with a parity weight
-    set_weights(0, 15, 0);
-    queue_long_runs();
-    wait_drained(30000, "long runs");
-    set_weights(0, 15, 1);
-    queue_long_runs();
-    wait_drained(30000, "long runs with a parity weight");
     credit_mode = CREDIT_SLOW;
 
     // one partition flooded
