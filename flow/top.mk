@@ -44,7 +44,7 @@ TOP_SETTINGS = $(SETTINGS) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) BUMP_PAD=$(BUM
 define top_stage
 $(T)/keys/$(1): $(3) flow/$(2).tcl flow/load.tcl $(TOP_SDC_FILES) $(4) FORCE
 	$$(call key,$(3) flow/$(2).tcl flow/load.tcl $(TOP_SDC_FILES) $(4),$$(TOP_SETTINGS))
-$(T)/$(1).odb: $(T)/keys/$(1)
+$(T)/$(1).odb: $(T)/keys/$(1) | $(REPAIR_LIBS)
 	@mkdir -p $(T)/logs
 	IN=$(3) OUT=$$@ TOP=$(TOP_TOP) SDC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
 	LEFS='$$(LEFS) $(TOP_PART_LEF)' LIBS='$$(LIBS) $(TOP_PART_LIB)' \
