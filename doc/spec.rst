@@ -1074,6 +1074,63 @@ edge 22. With seed 1 the rounds give 9, 4, 9 and 4 bytes on the RTL. With
 the case top_013 of check-mutants they give 10, 4, 10 and 4, and the run
 fails on the limit of 9 bytes and as inconclusive.
 
+Credit overflow (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases of release 1.1 come with eco/eco1/bench.patch and run inside the
+credits and ring runs. The bench keeps each lane's credit count as the ports
+show it, two edges late, since a read shows only when its ``out_valid``
+rises. The count starts at LANE_CREDIT when ``in_ready`` first rises after a
+core reset, and it is unknown until the next core reset if a credit came in
+before. A lane must not read at a count of 0, and a credit at 15 without a
+read is a drop. Every read of LANE_STATUS is held to these drops. CREDIT_ERR
+must read 1 from eight ring_clk cycles after a drop, and 0 while no credit
+has been dropped since the core reset. Both rules start 24 ring_clk cycles
+after the release of either reset, because the first copies after a reset
+may be old.
+
+After its own cases the credits run loads LANE_CREDIT as 15 and adds these:
+
+- A stalled lane gets 17 credits on the edges from one of its turns to the
+  turn 16 edges later, so that the last credit meets a read at a count of
+  15. The lane must read at exactly the two later turns, CREDIT_ERR must stay
+  clear, and the lane must then send exactly 15 bytes.
+- One credit too many goes to an idle lane of each partition in turn, with a
+  core reset between. CREDIT_ERR must read 1 at the first read whose data
+  byte the copy time covers, at most 180 ns after the drop.
+- One credit too many then goes to every lane. With credits withheld each
+  lane must send exactly 15 bytes, and CREDIT_ERR must read 1 through the
+  traffic and 0 after the next core reset.
+- Every ``out_credit`` bit is high at edges 1 to 21 after a core reset
+  alone, with LANE_CREDIT 1 (review row E1). A load at edge 7 must leave 15
+  bytes a lane and no error. A load after edge 21 follows at least 18 credits
+  from the release of the clk logic at edge 3, so it must leave 1 byte a lane
+  with CREDIT_ERR set. One or two writes before each round move the request
+  toggle, and the run fails as inconclusive unless both loads are seen.
+
+The ring run reads LANE_STATUS as 0x00 at reset and after a write, and 0x1D
+takes its place among the unmapped addresses. An idle lane then takes ten
+credits during a ring reset, and a second ring reset follows with CREDIT_ERR
+set. After each, eight reads from the first packet on must give 0x00 and
+then 0x01, with no return to 0x00. The eight addresses one bit away from
+0x0D must read their own values while CREDIT_ERR is set.
+
+With seed 1 the first read after each ring reset gives 0x00, and the rounds
+of row E1 give 1, 1 and 15 bytes a lane. On the 1.0 RTL the credits run
+fails when a lane that dropped a credit stops with 0 bytes sent, and the
+ring run fails on reads of 0x00 after the drop.
+
+Some faults of the new logic cannot be seen at the ports, so these cases
+leave them uncaught:
+
+- The load's precedence over a drop. At a load at edge 7 a count holds at
+  most three credits, and a later load edge is not visible at the ports.
+- The reset of bit 51 in either status copy. A read before the first status
+  transfer after a reset may return the old value.
+- The path from a single lane's drop into its buffer's flag. The runs drop a
+  lone credit on five random lanes, one in each partition and one in the
+  ring run, so the other lanes' paths are checked only through their counts.
+
 Checks of the checks
 ~~~~~~~~~~~~~~~~~~~~
 
