@@ -136,9 +136,10 @@ LANE_CREDIT at the edge after the one at which the clk domain takes its
 first configuration update following the reset, and only then, so a later
 write of LANE_CREDIT has no effect until the next core reset. A LANE_CREDIT
 of 0 at that load stops every lane until the next core reset. Credits
-returned before the load are lost. The count takes them as it does after
-the load, so a sixteenth credit returned to a lane before the load is
-dropped and sets CREDIT_ERR. ``out_valid`` is 0 while ``rst_n`` is
+returned before the load are lost. From edge 4 after ``rst_n`` rises, when
+the clk logic has left reset, the count takes them as it does after the
+load, so a sixteenth credit sampled between edge 4 and the load is dropped
+and sets CREDIT_ERR. ``out_valid`` is 0 while ``rst_n`` is
 asserted, and ``out_data`` is undefined after a core reset until the lane's
 first byte. The write driver must reset its lane buffers and its credit
 state with ``rst_n``.
