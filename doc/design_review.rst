@@ -598,7 +598,9 @@ power-down simulation.
        the second transfer after a ring reset on. The RTL is unchanged, since
        a change to the status capture would also change the other status
        registers, which ECO 1 keeps as they are.
-     - ECO 1 bench, ring run (CREDIT_ERR across ``ring_rst_n`` alone)
+     - ECO 1 bench, ring run (CREDIT_ERR reads 0, then 1, after ``ring_rst_n``
+       alone); the bound after a ring reset is not tested, since the interface
+       gives no time for the first transfer
    * - E3
      - medium
      - The plan put six new registers in the routed top with no scan
