@@ -574,6 +574,23 @@ power-down simulation.
        route over, at most five times (flow/route_retry.tcl). Open until a
        run shows the retry on a database that stops.
      - run 027 (four trials, same pin); the retry has not yet met the fault
+   * - F34
+     - medium
+     - The top's tree stage does not repeat from run to run. Two builds of
+       commit 2b3d556's flow on one machine, from byte-identical databases
+       up to the scan stitch, inserted 6,966 and 6,961 hold buffers (run
+       028). Two trunk nets stand at the same x (clock_trunk_1 and
+       clock_trunk_6 at 291 um), so their distances to an SRAM clock pin
+       are equal, and the sort that picks an SRAM branch's start (review
+       row F29) then compares the rest of each list element as a string,
+       which holds the name of the net's database object, a memory address.
+       The start that an SRAM branch takes, and every later stage, can
+       therefore differ between two runs of the same checkout.
+     - None in release 1.1, whose released flow stays as it is. The fix
+       belongs with F29's: sort by distance alone, with the net's name as
+       the tie-break. Until then a rebuild of the top reaches one of the two
+       outcomes that runs 024 to 028 show (README).
+     - run 028 (two builds side by side)
    * - E1
      - medium
      - Before the credit load after a core reset, a lane's count takes
