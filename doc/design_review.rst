@@ -588,8 +588,10 @@ power-down simulation.
        therefore differ between two runs of the same checkout.
      - None in release 1.1, whose released flow stays as it is. The fix
        belongs with F29's: sort by distance alone, with the net's name as
-       the tie-break. Until then a rebuild of the top reaches one of the two
-       outcomes that runs 024 to 028 show (README).
+       the tie-break. Until then a rebuild of the top can start an SRAM
+       branch elsewhere. Two outcomes have been seen, 6,961 hold buffers at
+       the tree stage (runs 024 to 026 and one build of run 028) and 6,966
+       (the other build of run 028).
      - run 028 (two builds side by side)
    * - E1
      - medium
