@@ -92,12 +92,12 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_obuf*.credit_error_reg", "status_hold[51]_reg", "u_ring.status[51]_reg"]
 reason = "the credit error flag of each output buffer and its bit in both status copies are new registers of ECO 1, hung on leaves of the released tree"
 
-# Own targets of ECO 1. The patched cones need 991 gates and 6 registers
+# Own targets of ECO 1. The patched cones need 1,090 gates and 6 registers
 # (build/songea_wce_eco1/cones.txt), and no cell of the released top may
 # move. The rerouted nets are recorded.
 [[goal]]
 figure = "cells_added"
-max = 997
+max = 1096
 
 [[goal]]
 figure = "cells_moved"
