@@ -577,7 +577,7 @@ power-down simulation.
    * - F34
      - medium
      - The top's tree stage does not repeat from run to run. Two builds of
-       commit 2b3d556's flow on one machine, from byte-identical databases
+       one checkout's flow on one machine, from byte-identical databases
        up to the scan stitch, inserted 6,966 and 6,961 hold buffers (run
        028). Two trunk nets stand at the same x (clock_trunk_1 and
        clock_trunk_6 at 291 um), so their distances to an SRAM clock pin

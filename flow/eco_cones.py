@@ -20,6 +20,7 @@ from collections import defaultdict
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
 TIE = re.compile(r"^TIE(HI|LO)")
+REGISTER = re.compile(r"^(DFF|SDF)")
 CLOCK_PINS = {"CLK"}
 
 
@@ -443,7 +444,8 @@ def main():
                 if pin in CLOCK_PINS:
                     clock = pin
                     siblings = sorted(other for other, other_pin in patched.loads.get(net, [])
-                                      if other != name and other in start_endpoints and other_pin == pin)
+                                      if other != name and other in start_endpoints and other_pin == pin
+                                      and REGISTER.match(patched_netlist.cells[other][0]))
                     if not siblings:
                         sys.exit(f"eco_cones: no register of the start design shares the clock of {name}")
                     inputs.append(f"{{{pin} {{clock {' '.join('{' + s + '}' for s in siblings)}}}}}")
