@@ -38,6 +38,18 @@ grt::set_resistance_aware 1
 global_route -start_incremental
 elapsed "incremental global route set up"
 
+# timing before and after, on global route parasitics, as a guide only;
+# sign-off judges the ECO top with extracted parasitics in every mode
+set_propagated_clock [all_clocks]
+proc report_slack {label} {
+  estimate_parasitics -global_routing
+  puts [format "%s: setup wns %.1f ps tns %.1f ps (%d endpoints), hold wns %.1f ps (%d endpoints)" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::endpoint_violation_count max] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::endpoint_violation_count min]]
+}
+report_slack "before"
+
 # nets whose pins change, routed again at the end
 set touched {}
 proc touch {net} {
@@ -308,6 +320,9 @@ dict for {name net} $touched {
 puts "nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 elapsed "global route"
+report_slack "after"
+report_checks -path_delay max -through [get_pins ${prefix}_cell_*/*] -format end -group_path_count 5 > $reports/eco_setup.rpt
+report_checks -path_delay min -through [get_pins ${prefix}_cell_*/*] -format end -group_path_count 5 > $reports/eco_hold.rpt
 
 # a trial on a database before detailed routing stops after global route
 if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {

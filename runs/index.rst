@@ -78,6 +78,15 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
                     from near trunk nets;
                     stopped in the repair
                     stage (DRT-1231)
+028    wce_part     rebuild from an empty    +8.8 (10) 0          +15.2  0         n/a   19,672 (die)
+                    folder on a 2.0 GHz
+                    machine
+028    songea_wce   rebuild to global route; +10.3 (11) n/a       +15.1  n/a       n/a   119,552 (die)
+                    tree stage differs
+                    between two builds
+029    songea_wce   ECO 1 trial on the       n/a       n/a        n/a    n/a       n/a   119,552 (die)
+                    placed top: 1,096 cells,
+                    none moved
 ====== ============ ======================== ========= ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.
@@ -97,5 +106,9 @@ Hold, overflow and DRC are not measured before the clock tree and routing.
     top of run 020.
 (9) extracted parasitics and the flow SDC, on the routed top before the
     repair stage, which stopped; no sign-off run.
+
+(10) the flow's final report at SS and FF; the partition's sign-off of
+     run 028 is in its record.
+(11) global route of the build with 6,966 tree-stage hold buffers.
 
 Each run has its record in this folder.

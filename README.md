@@ -13,14 +13,17 @@ The picture is the routed top of run 026: signal and clock wires in the
 strip and the channels below and between the four partitions, with the
 supply grid and fill hidden.
 
-**Status: Release 1.0 is signed off.** At commit b91eec9, on run 026's
-databases, `make signoff` gave SIGNOFF PASS for `wce_part` and
-`songea_wce` and every own check passed. Release 1.1 adds ECO 1 (lane
-credit overflow, LANE_STATUS at 0x0D) as a scripted ECO on the released
-top. Its patches, stage and sign-off configuration are in place, but no
-ECO top has been built or signed off yet, so release 1.1 is open. The
-review rows that stay open are listed below, and the history of the runs
-is in runs/index.rst.
+**Status: Release 1.0 is signed off; release 1.1 is open.** At commit
+b91eec9, on run 026's databases, `make signoff` gave SIGNOFF PASS for
+`wce_part` and `songea_wce` and every own check passed. Release 1.1 adds
+ECO 1 (lane credit overflow, LANE_STATUS at 0x0D) as a script on the
+released top's final database. Its patches pass the bench with mutants,
+its cones are found by proof and were placed in a trial on the placed top
+(run 029), but no ECO top has been routed or signed off, since no final
+top database existed on this machine. A rebuild of the top does not
+repeat exactly: the tree stage breaks a tie by memory address, so two
+builds of one checkout gave 6,961 or 6,966 hold buffers there (run 028,
+review row F34). The history of the runs is in runs/index.rst.
 
 ## Targets and results
 
@@ -84,8 +87,16 @@ repair stage and a plain detailed route alike with DRT-1231 at a pin that
 the repair did not touch (review row F33); the port budgets of the flow's two-corner sessions, which
 count from one reference register for both corners and are met through
 an input offset and the outputs' exclusion from hold repair rather than
-a reference per corner (review rows F28 and F30). Figures that rest on the SRAM's typical-only view are
-estimates.
+a reference per corner (review rows F28 and F30); the tree stage's
+tie between trunk nets at one x, broken by memory address, so that the
+top's stages from the tree on differ between two builds of one checkout
+(review row F34, run 028: 6,961 or 6,966 hold buffers at the tree stage,
+with routed figures known only for the first, runs 024 to 026); release
+1.1 (ECO 1): the ECO stage has run only as a trial on the placed top (run
+029), so the ECO top's route, sign-off, own checks and hand-off views are
+not yet made, and the retry of the detailed route after DRT-1231 (review
+row F33) has not yet met the fault. Figures that rest on the SRAM's
+typical-only view are estimates.
 
 ## Use
 
@@ -99,20 +110,25 @@ make top-clock-report                    # clock arrival and slew by group, each
 make integration-figures                 # pin table and clock latency for the integration notes
 make check-ir ir-images                  # IR drop of both levels and a picture per rail
 make check-upf                           # the UPF against the final top netlist
-make handoff                             # hand-off views of both levels in build/handoff
+make handoff                             # hand-off views of both levels and the ECO top in build/handoff
+make eco1-sources eco1-synth eco1-final  # ECO 1: patched sources, their netlist, the ECO top
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit c43a6d9 in 16 minutes, beside a trial route (21 steps: lock, model self-test, kit views, vector
-cases, function checks of both levels with the bench's runs and coverage,
-the top's mutants, the partition flow through global placement with its
-checks, early sign-off of both levels, the floorplan, bump and clamp checks
-and their bad cases, and the four-state simulations). CI legalises the
-partition's scan-stitched global placement and leaves out the repair stage
-(`make ci-place`). The top's mutants are the longest step (977 s).
+`bash .ci/run` passed on a clean clone of commit b8b8e22 in 31 minutes
+with an empty HOME, beside place-and-route runs (26 steps: lock, model
+self-test, kit views, vector cases, function checks of both levels and of
+ECO 1's patched sources with the bench's runs and coverage, the top's and
+ECO 1's mutants, the partition flow through global placement with its
+checks, early sign-off of all three levels, the floorplan, bump and clamp
+checks and their bad cases, and the four-state simulations). CI
+legalises the partition's scan-stitched global placement and leaves out
+the repair stage (`make ci-place`).
 
-`make signoff` runs for hours: the partition's detailed routing alone
-took 39 minutes on 10 threads (run 022), the top's 64 to 69 minutes on
+`make signoff` builds and signs off the partition, the top and the ECO
+top, and runs the own checks on both tops. It runs for hours: on a
+machine of 15 cores at 2.0 GHz the partition's detailed routing took 104
+minutes on 10 threads (run 028); on the earlier machine it took 39 minutes (run 022), the top's 64 to 69 minutes on
 11 threads beside the partition's sign-off (runs 024 and 025), the
 partition's sign-off 23 to 31 minutes on 6 jobs and the top's 47 to 50
 minutes on 6 jobs, most of them in DRC (runs 024 and 025). Run 025, from
@@ -133,8 +149,8 @@ The flow needs Yosys (with read_slang), OpenROAD, OpenSTA, Verilator,
 Icarus Verilog, KLayout, SBY with Yices (`make prove-mutants`), Python 3
 and the ORFS ASAP7 platform in
 `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command,
-configured in signoff/songea_wce.toml and signoff/wce_part.toml with the
-locked limits beside them; only its SIGNOFF PASS signs the design off.
+configured in signoff/wce_part.toml, signoff/songea_wce.toml and
+signoff/songea_wce_eco1.toml with the locked limits beside them; only its SIGNOFF PASS signs the design off.
 
 ## Layout of the repository
 
@@ -144,7 +160,8 @@ locked limits beside them; only its SIGNOFF PASS signs the design off.
 | tb/ | the top-level testbench and the project's model of fakeram_256x64 |
 | model/ | reference model and the generator of tests/cases/ |
 | constraints/ | SDC by level and mode |
-| flow/ | synthesis and OpenROAD stages, make settings, bump map |
+| flow/ | synthesis and OpenROAD stages, the ECO stage, make settings, bump map |
+| eco/ | the RTL and bench patches of each ECO |
 | scripts/ | the project's own checks and generators |
 | signoff/ | sign-off configurations, locked limits, pending items |
 | designs/ | design descriptions for sign-off |
