@@ -181,33 +181,12 @@ proc neighbours {inst} {
 }
 
 proc centre {object} {
-  if {[string match "*dbBTerm*" $object]} {
-    set box [$object getBBox]
-  } else {
-    set box [$object getBBox]
-  }
+  set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set place {}
-dict for {name inst} $added {
-  set xs 0.0
-  set ys 0.0
-  set n 0
-  foreach other [neighbours $inst] {
-    if {[string match "*dbInst*" $other] && [dict exists $added [$other getName]]} {
-      continue
-    }
-    lassign [centre $other] x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
-    incr n
-  }
-  if {$n > 0} {
-    dict set place $name [list [expr {$xs / $n}] [expr {$ys / $n}]]
-  }
-}
-for {set round 0} {$round < 10} {incr round} {
+for {set round 0} {$round < 11} {incr round} {
   dict for {name inst} $added {
     set xs 0.0
     set ys 0.0
@@ -318,8 +297,17 @@ dict for {name net} $touched {
   incr rerouted
 }
 puts "nets to route again: $rerouted"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# the route goes on past congestion so that the report names its places;
+# the stage stops before detailed routing while any remains
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 elapsed "global route"
+set congested 0
+if {[file exists $reports/eco_congestion.rpt]} {
+  set file [open $reports/eco_congestion.rpt]
+  set congested [llength [regexp -all -inline {<item } [read $file]]]
+  close $file
+}
+puts "congested places after global route: $congested"
 report_slack "after"
 report_checks -path_delay max -through [get_pins ${prefix}_cell_*/*] -format end -group_path_count 5 > $reports/eco_setup.rpt
 report_checks -path_delay min -through [get_pins ${prefix}_cell_*/*] -format end -group_path_count 5 > $reports/eco_hold.rpt
@@ -329,6 +317,9 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
   puts "trial: detailed route left out"
   write_db $::env(OUT)
   exit
+}
+if {$congested > 0} {
+  error "eco: global route left $congested congested places, see $reports/eco_congestion.rpt"
 }
 source [file join [file dirname [info script]] route_retry.tcl]
 set retries [detailed_route_retry -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
