@@ -297,17 +297,13 @@ dict for {name net} $touched {
   incr rerouted
 }
 puts "nets to route again: $rerouted"
-# the route goes on past congestion so that the report names its places;
-# the stage stops before detailed routing while any remains
+# the route goes on past congestion, and the stage stops before detailed
+# routing while any remains (GRT-0115)
+utl::teeStringBegin
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+set congested [regexp {GRT-0115} [utl::teeStringEnd]]
 elapsed "global route"
-set congested 0
-if {[file exists $reports/eco_congestion.rpt]} {
-  set file [open $reports/eco_congestion.rpt]
-  set congested [llength [regexp -all -inline {<item } [read $file]]]
-  close $file
-}
-puts "congested places after global route: $congested"
+puts "global route left congestion: [expr {$congested ? "yes" : "no"}]"
 report_slack "after"
 report_checks -path_delay max -through [get_pins ${prefix}_cell_*/*] -format end -group_path_count 5 > $reports/eco_setup.rpt
 report_checks -path_delay min -through [get_pins ${prefix}_cell_*/*] -format end -group_path_count 5 > $reports/eco_hold.rpt
@@ -318,8 +314,8 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
   write_db $::env(OUT)
   exit
 }
-if {$congested > 0} {
-  error "eco: global route left $congested congested places, see $reports/eco_congestion.rpt"
+if {$congested} {
+  error "eco: global route left congestion"
 }
 source [file join [file dirname [info script]] route_retry.tcl]
 set retries [detailed_route_retry -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
