@@ -56,11 +56,57 @@ nearest register's net only. The released cones of the changed registers
 stay in place, as no start cell may be removed, and drive nothing (129
 nets with a driver alone).
 
+Trial on the top after the tree
+-------------------------------
+
+A second trial took run 028's global-routed top (build 1, after the tree
+and its repair), where the added registers hang on tree leaves::
+
+   before: setup wns 10.3 ps tns 0.0 ps (0 endpoints), hold wns 15.1 ps (0 endpoints)
+   clock of u_obuf0.credit_error_reg: clknet_leaf_30_clock_head_23_clk, from reset_n_reg 13.0 um away
+   clock of status_hold\[51\]_reg: clknet_2_1__leaf_u_cfg.status_clk, from status_hold\[17\]_reg 44.0 um away
+   nets to route again: 1458
+   [WARNING GRT-0115] Global routing finished with congestion.
+   after: setup wns -596.1 ps tns -30556.6 ps (130 endpoints), hold wns 15.1 ps (0 endpoints)
+
+Both results stop the ECO here. The incremental global route left
+congestion, which the full route of run 028 had cleared only in nine
+extra iterations, and it writes no congestion report in incremental mode,
+so the places are not yet known. The stage now reads the router's warning
+and stops before detailed routing while congestion remains.
+
+The setup misses lie on the lanes' credit counters, from ``out_credit``
+through the copied cones (placement parasitics)::
+
+   4   53.8   21.3   26.3 1274.3 v wire2507/Y (BUFx12f_ASAP7_75t_SL)
+   2    8.8  294.9  442.2 1716.6 ^ eco1_cell_1051/Y (NAND2x1_ASAP7_75t_R)
+   ...
+   1   19.5  304.4  136.4 2309.8 ^ eco1_cell_1069/Y (NOR2x1_ASAP7_75t_R)
+  -724.8   slack (VIOLATED)
+
+The new cells keep their synthesis sizes (x1) and stand at the mean place
+of the cells they join, which for a lane's cone lies between the port's
+input buffer at the die's edge and the lane's registers in the strip, so
+x1 cells drive long wires (8.8 and 19.5 fF, slews near 300 ps). The
+credit error flags of three output buffers also ended next to one
+another near the ring and configuration logic, between their lanes and
+the status bit, rather than next to their lanes. A repair trial with
+every start cell held (``set_dont_touch``) stopped in ``repair_design``
+with RSZ-3006, since a buffer could not go before a held load.
+
+The next steps are therefore: place each new cell by its fan-out towards
+the register it feeds, size and buffer the new cells with the start
+cells held (buffering only nets whose loads are all new), and find the
+congested places of the incremental route. The out_credit budget (0.59 ns
+of input delay) leaves little room, since the patched cone adds levels
+between ``out_credit`` and the counters, and the synthesis sees no
+input delay.
+
 Not run
 -------
 
 The stage has not run on a routed final top, so there is no detailed
-route, no timing after the change and no sign-off of the ECO top. Its
+route and no sign-off of the ECO top. Its
 sign-off configuration, own checks and hand-off views are in make, and
 CI runs its function, mutants and early sign-off. Whether sign-off's
 structure check accepts the released cones that now drive nothing is
