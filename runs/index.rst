@@ -84,9 +84,10 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
 028    songea_wce   rebuild to global route; +10.3 (11) n/a       +15.1  n/a       n/a   119,552 (die)
                     tree stage differs
                     between two builds
-029    songea_wce   ECO 1 trial on the       n/a       n/a        n/a    n/a       n/a   119,552 (die)
-                    placed top: 1,096 cells,
-                    none moved
+029    songea_wce   ECO 1 trials to global   -596.1    -30.6      +15.1  yes (12)  n/a   119,552 (die)
+                    route: 1,096 cells, none
+                    moved; congestion and
+                    setup misses stop it
 ====== ============ ======================== ========= ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.
@@ -110,5 +111,7 @@ Hold, overflow and DRC are not measured before the clock tree and routing.
 (10) the flow's final report at SS and FF; the partition's sign-off of
      run 028 is in its record.
 (11) global route of the build with 6,966 tree-stage hold buffers.
+(12) the incremental route's GRT-0115 warning; it gives no count. Slack
+     on global route parasitics, on run 028's global-routed top.
 
 Each run has its record in this folder.
