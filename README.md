@@ -18,9 +18,10 @@ b91eec9, on run 026's databases, `make signoff` gave SIGNOFF PASS for
 `wce_part` and `songea_wce` and every own check passed. Release 1.1 adds
 ECO 1 (lane credit overflow, LANE_STATUS at 0x0D) as a script on the
 released top's final database. Its patches pass the bench with mutants,
-its cones are found by proof and were placed in a trial on the placed top
-(run 029), but no ECO top has been routed or signed off, since no final
-top database existed on this machine. A rebuild of the top does not
+its cones are found by proof and were placed with no released cell moved
+in trials to global route (run 029), but the copied cones miss setup and
+the incremental route leaves congestion, so no ECO top has been routed or
+signed off. A rebuild of the top does not
 repeat exactly: the tree stage breaks a tie by memory address, so two
 builds of one checkout gave 6,961 or 6,966 hold buffers there (run 028,
 review row F34). The history of the runs is in runs/index.rst.
@@ -92,9 +93,12 @@ tie between trunk nets at one x, broken by memory address, so that the
 top's stages from the tree on differ between two builds of one checkout
 (review row F34, run 028: 6,961 or 6,966 hold buffers at the tree stage,
 with routed figures known only for the first, runs 024 to 026); release
-1.1 (ECO 1): the ECO stage has run only as a trial on the placed top (run
-029), so the ECO top's route, sign-off, own checks and hand-off views are
-not yet made, and the retry of the detailed route after DRT-1231 (review
+1.1 (ECO 1): the ECO stage has run only in trials to global route (run
+029), which placed the 1,096 cells of the patched cones with no start
+cell moved but left congestion and setup misses of up to 725 ps on the
+out_credit paths through the copied cones, so the ECO top's route,
+sign-off, own checks and hand-off views are not yet made (signoff/pending,
+eco1_top), and the retry of the detailed route after DRT-1231 (review
 row F33) has not yet met the fault. Figures that rest on the SRAM's
 typical-only view are estimates.
 
