@@ -25,8 +25,16 @@ The partition repeats run 025. Its final report reads::
 Its detailed route took 104 minutes on 10 threads with a peak of 23.9 GB
 (run 022: 39 minutes and 23.1 GB on the earlier machine). The picture of
 the routed partition is runs/images/028_wce_part_route.png (written by
-flow/route_image.tcl and reduced to 64 colours). The partition's sign-off
-on these databases is given below.
+flow/route_image.tcl and reduced to 64 colours). ``make signoff-part
+SIGNOFF_JOBS=6`` at commit 9c3b2ce on these databases, beside CI and
+trials of the ECO stage, took 45 minutes and gave::
+
+   SIGNOFF PASS wce_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with setup +8.8 ps at SS, hold +15.2 ps at FF, mutants 90% of 30 and 85%
+of 20 in control (with window-run tests that now catch wce_part 7 and 35
+by simulation), and the record check within 2% of runs/signoff.csv on 16
+figures.
 
 The tree stage
 --------------
@@ -76,6 +84,6 @@ F29's and changes the released flow, so it is left out of release 1.1.
 Not run
 -------
 
-The top's detailed route and later stages, the top's sign-off and the own
-checks. The ECO stage could therefore not run on a final top of this
+The top's detailed route and later stages, the top's sign-off, the own
+checks and the release run of the partition. The ECO stage could therefore not run on a final top of this
 build (run 029).

@@ -15,7 +15,9 @@ supply grid and fill hidden.
 
 **Status: Release 1.0 is signed off; release 1.1 is open.** At commit
 b91eec9, on run 026's databases, `make signoff` gave SIGNOFF PASS for
-`wce_part` and `songea_wce` and every own check passed. Release 1.1 adds
+`wce_part` and `songea_wce` and every own check passed. The partition
+rebuilt from an empty folder in run 028 repeats those figures and passed
+sign-off again. Release 1.1 adds
 ECO 1 (lane credit overflow, LANE_STATUS at 0x0D) as a script on the
 released top's final database. Its patches pass the bench with mutants,
 its cones are found by proof and were placed with no released cell moved
@@ -119,8 +121,8 @@ make eco1-sources eco1-synth eco1-final  # ECO 1: patched sources, their netlist
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit b8b8e22 in 31 minutes
-with an empty HOME, beside place-and-route runs (26 steps: lock, model
+`bash .ci/run` passed on a clean clone of commit 2de3363 in 25 minutes
+with an empty HOME, beside the partition's sign-off (26 steps: lock, model
 self-test, kit views, vector cases, function checks of both levels and of
 ECO 1's patched sources with the bench's runs and coverage, the top's and
 ECO 1's mutants, the partition flow through global placement with its
