@@ -155,21 +155,22 @@ global_connect
 puts "cells added: [dict size $added] ([llength $eco_gates] gates, [llength $eco_flops] registers)"
 puts "pins rewired: [llength $eco_rewires]"
 
-# Each new cell starts at the mean place of the cells it connects to, new
-# ones included, and the legaliser then takes the nearest free sites with
-# every start cell locked
-proc neighbours {inst} {
+# Each new cell goes to the mean place of the start cells that it serves:
+# the registers that its cone feeds, or, in the cone of an added register
+# and for that register itself, the start cells that feed it. The
+# legaliser then takes the nearest free sites with every start cell locked.
+proc linked {inst direction} {
   set result {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$iterm isClocked]} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$iterm isClocked]} {
       continue
     }
-    if {[$net getSigType] eq "CLOCK"} {
+    if {($direction eq "out") != [$iterm isOutputSignal]} {
       continue
     }
     foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
+      if {[$other getInst] ne $inst && ([$other isOutputSignal] != ($direction eq "out"))} {
         lappend result [$other getInst]
       }
     }
@@ -180,33 +181,53 @@ proc neighbours {inst} {
   return $result
 }
 
+# start cells reached through new cells, and whether an added register lies on the way
+proc reach {inst direction} {
+  set anchors {}
+  set through_register 0
+  set seen [dict create $inst 1]
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach other [linked $current $direction] {
+      set key [expr {[string match "*dbBTerm*" $other] ? "port:[$other getName]" : [$other getName]}]
+      if {[dict exists $seen $key]} {
+        continue
+      }
+      dict set seen $key 1
+      if {[string match "*dbInst*" $other] && [dict exists $::added $key]} {
+        if {[string match DFF* [[$other getMaster] getName]]} {
+          set through_register 1
+        }
+        lappend queue $other
+      } else {
+        lappend anchors $other
+      }
+    }
+  }
+  return [list $anchors $through_register]
+}
+
 proc centre {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set place {}
-for {set round 0} {$round < 11} {incr round} {
-  dict for {name inst} $added {
-    set xs 0.0
-    set ys 0.0
-    set n 0
-    foreach other [neighbours $inst] {
-      if {[string match "*dbInst*" $other] && [dict exists $added [$other getName]]} {
-        if {![dict exists $place [$other getName]]} {
-          continue
-        }
-        lassign [dict get $place [$other getName]] x y
-      } else {
-        lassign [centre $other] x y
-      }
-      set xs [expr {$xs + $x}]
-      set ys [expr {$ys + $y}]
-      incr n
-    }
-    if {$n > 0} {
-      dict set place $name [list [expr {$xs / $n}] [expr {$ys / $n}]]
-    }
+dict for {name inst} $added {
+  lassign [reach $inst out] anchors through_register
+  if {$through_register || [string match DFF* [[$inst getMaster] getName]] || ![llength $anchors]} {
+    lassign [reach $inst in] anchors
+  }
+  set xs 0.0
+  set ys 0.0
+  foreach anchor $anchors {
+    lassign [centre $anchor] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  if {[llength $anchors]} {
+    dict set place $name [list [expr {$xs / [llength $anchors]}] [expr {$ys / [llength $anchors]}]]
   }
 }
 dict for {name inst} $added {

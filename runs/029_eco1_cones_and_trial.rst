@@ -94,8 +94,25 @@ the status bit, rather than next to their lanes. A repair trial with
 every start cell held (``set_dont_touch``) stopped in ``repair_design``
 with RSZ-3006, since a buffer could not go before a held load.
 
-The next steps are therefore: place each new cell by its fan-out towards
-the register it feeds, size and buffer the new cells with the start
+A third trial placed each new cell at the mean of the start cells that
+it serves: the registers that its cone feeds, or, in the cone of an added
+register and for the register itself, the start cells that feed it. The
+flags then stood next to their lanes (1 to 17 um from a register of their
+clock), and setup improved, on the same global-routed top::
+
+   largest move of a new cell from its mean place: 3.5 um
+   global route left congestion: yes
+   after: setup wns -430.7 ps tns -19344.3 ps (128 endpoints), hold wns -5.3 ps (1 endpoints)
+
+The worst endpoints are still lane credit counters (-430.7 ps on
+``u_obuf0.lane[5].u_lane.credit[3]_reg``), and the hold miss is one
+counter (-5.3 ps). The status bits of both copies were placed 90 um from
+their registers' clock leaves, at the mean of all 32 lanes, where they
+should stand by the configuration and ring logic. The stage keeps this
+placement.
+
+The next steps are therefore: place added registers by their own clock
+group, size and buffer the new cells with the start
 cells held (buffering only nets whose loads are all new), and find the
 congested places of the incremental route. The out_credit budget (0.59 ns
 of input delay) leaves little room, since the patched cone adds levels

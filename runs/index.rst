@@ -84,7 +84,7 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
 028    songea_wce   rebuild to global route; +10.3 (11) n/a       +15.1  n/a       n/a   119,552 (die)
                     tree stage differs
                     between two builds
-029    songea_wce   ECO 1 trials to global   -596.1    -30.6      +15.1  yes (12)  n/a   119,552 (die)
+029    songea_wce   ECO 1 trials to global   -430.7    -19.3      -5.3   yes (12)  n/a   119,552 (die)
                     route: 1,096 cells, none
                     moved; congestion and
                     setup misses stop it

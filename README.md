@@ -97,7 +97,7 @@ top's stages from the tree on differ between two builds of one checkout
 with routed figures known only for the first, runs 024 to 026); release
 1.1 (ECO 1): the ECO stage has run only in trials to global route (run
 029), which placed the 1,096 cells of the patched cones with no start
-cell moved but left congestion and setup misses of up to 725 ps on the
+cell moved but left congestion and setup misses of up to 431 ps on the
 out_credit paths through the copied cones, so the ECO top's route,
 sign-off, own checks and hand-off views are not yet made (signoff/pending,
 eco1_top), and the retry of the detailed route after DRT-1231 (review
