@@ -121,8 +121,8 @@ make eco1-sources eco1-synth eco1-final  # ECO 1: patched sources, their netlist
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit 2de3363 in 25 minutes
-with an empty HOME, beside the partition's sign-off (26 steps: lock, model
+`bash .ci/run` passed on a clean clone of commit d2b389d in 21 minutes
+with an empty HOME (26 steps: lock, model
 self-test, kit views, vector cases, function checks of both levels and of
 ECO 1's patched sources with the bench's runs and coverage, the top's and
 ECO 1's mutants, the partition flow through global placement with its
