@@ -12,7 +12,9 @@ to R11.
 A second review of the specification gave rows S1 to S6, whose fixes are in
 the specification. Rows F1 to F9 come from cases worked through the
 specification as it stands now, and their fixes are in the specification.
-Rows F10 to F16 come from the physical design runs, and F17 to F19 from reading the interface against the RTL. Later work that changes
+Rows F10 to F16 come from the physical design runs, F17 to F19 from
+reading the interface against the RTL, and F35 to F37 from resets worked
+through the top's RTL at every time within a clk cycle. Later work that changes
 the architecture is reviewed in the same way. Rows E1 to E5 come from a
 review of ECO 1 (lane credit overflow, release 1.1) before its patch was
 written, in which the change was worked through the interface, the status
@@ -364,10 +366,10 @@ power-down simulation.
        ring node is in reset. The RTL has no such term
        (rtl/songea_wce.v), so beats are taken during a ring reset and
        ENABLE falls back to 1 in the clk domain.
-     - ``ring_rst_n`` reaches the clk domain through a third reset
-       synchroniser, whose output gates the ``in_ready`` register and
-       ``trk_room``. Both are low from the first clk edge after
-       ``ring_rst_n`` asserts until edge 3 or 4 after it rises.
+     - ``ring_rst_n`` reaches the clk domain through a reset synchroniser
+       and a register, whose output gates the ``in_ready`` register and
+       ``trk_room`` (row F36). Both are low from the second clk edge after
+       ``ring_rst_n`` asserts until edge 4 or 5 after it rises.
      - bench run resets (a ring reset in mid-traffic with beats offered
        throughout), with the formatter rule at every edge of every run and
        the ``trk_room`` rule in make check-part-ports. Without the term the
@@ -381,8 +383,8 @@ power-down simulation.
      - The clk side's start reference is cleared by the ring reset alone
        and kept over a core reset, and the start no longer waits for a
        valid configuration (rtl/wce_cfg.v). A new start in the first update
-       is seen and refused by the CFG_VALID term, and an unchanged toggle
-       starts nothing.
+       is seen and refused (row F35), and an unchanged toggle starts
+       nothing.
      - bench run mbist (a start whose transfer a core reset overtakes,
        expecting REFUSED). Without the change the mbist run fails (make
        check-reset-bad).
@@ -593,6 +595,65 @@ power-down simulation.
        the tree stage (runs 024 to 026 and one build of run 028) and 6,966
        (the other build of run 028).
      - run 028 (two builds side by side)
+   * - F35
+     - medium
+     - A MBIST start written just before a core reset ran a whole test
+       after the reset, or was lost, where the interface refuses it. The
+       first update after the reset set the start and CFG_VALID at one
+       edge, so the check one cycle later found the configuration valid
+       (a reset 6.5 to 21 ns after the start's data byte). With the reset
+       less than one clk cycle before the clk side took the transfer, the
+       transfer was taken at the first edge of the reset, the start
+       reference moved, and the reset of the MBIST controller at the next
+       edge dropped the start, so the update after the reset, with the same
+       toggle, started nothing (rtl/wce_cfg.v, rtl/songea_wce.v).
+     - The start check counts the configuration as invalid in the cycle in
+       which the first update after a core reset is applied. The start
+       reference moves at the edge at which the MBIST controller checks the
+       start, under the same reset, and a start that waits for its check
+       counts as seen, since a request that stood through the reset and the
+       ring's next transfer can be taken at consecutive edges with the same
+       toggle. The acknowledge, the copy and the
+       credit load that the first edge of a reset can take are reset at
+       the next edge, and the ring's update after the reset brings the
+       configuration again.
+     - bench run resets (a core reset of minimum length at every clk cycle
+       from about 5 ns before the start's data byte until after the clk side
+       checks it, with the request toggle at 0 and at 1, and MBIST_STATUS
+       and ``in_ready`` checked after each). Without any one of the changes
+       the run fails (make check-reset-bad).
+   * - F36
+     - medium
+     - The clk synchroniser output of ``ring_rst_n`` asserts
+       asynchronously and was a data term of several flops in one cycle
+       (the configuration capture, ``accept_next``, ``room_enable``), so a
+       fall a few tens of picoseconds before an edge could set CFG_VALID
+       and miss the credit load. Every lane count then stays at 0 and all
+       32 tracks stop until the next core reset.
+     - A register after the synchroniser, synchronous to clk on both
+       edges, is the only load of the synchroniser output and the ring
+       reset term of every flop in the clk domain. ``in_ready`` and
+       ``trk_room`` fall one edge later and rise one edge later than
+       before (row F17).
+     - make check-reset-loads on the top netlist (the synchroniser output
+       reaches one register's data input), in CI on the synthesized
+       netlist and in make signoff on the final one, with a bad netlist
+       (make check-reset-loads-bad); bench run resets for the new edges.
+       Zero-delay simulation cannot show the split itself.
+   * - F37
+     - low
+     - A request that stood when a core reset ended is taken at edge 6,
+       while the ring, whose synchronised acknowledge has not yet seen the
+       reset, can load its held copy for its next transfer at any ring_clk
+       edge. If that edge falls within a flop's setup and hold window of
+       edge 6, the clk copy and the credit load can take a mix of the two
+       words. The ring's toggle then brings the new word a cycle later, but
+       the lane counts keep what was loaded until the next core reset.
+     - None yet. Taking a standing request only once the ring's view of
+       the acknowledge has followed the reset would close it. The case needs the
+       ring's transfer to begin within about 50 ps of edge 6 after a core
+       reset that ends with the toggle at 1.
+     - open; not reachable in zero-delay simulation
    * - E1
      - medium
      - Before the credit load after a core reset, a lane's count takes

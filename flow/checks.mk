@@ -10,10 +10,11 @@ SRAM_MODEL = tb/fakeram_256x64.v
 MODEL_ARGS = --cells $(CELL_MODELS) --clock-gate $(CLOCK_GATE_MODEL) --sram $(SRAM_MODEL)
 SCAN_BAD = tests/cases/scan_shift_bad
 CLAMPS_BAD = tests/cases/clamps_bad
+RESET_LOADS_BAD = tests/cases/reset_loads_bad
 FOUR_STATE_BAD = tests/cases/four_state_bad
 
 .PHONY: check-scan-shift check-scan-shift-bad check-four-state-reset check-four-state-power-down \
-  check-four-state-bad check-clamps check-clamps-bad part-place-netlist
+  check-four-state-bad check-clamps check-clamps-bad check-reset-loads check-reset-loads-bad part-place-netlist
 
 # cell models written from the kit's Liberty at run time, where the clock
 # gate has no function and so takes its own model
@@ -106,3 +107,23 @@ check-clamps-bad: $(CELL_MODELS)
 	    || { echo "check-clamps-bad: no '$$expected'"; exit 1; }; \
 	done < $(CLAMPS_BAD)/expected.txt
 	@echo "check-clamps-bad: pass"
+
+# the clk copy of ring_rst_n asserts at any time in a cycle, so it reaches
+# one register, whose output is the data term of every other flop
+RESET_LOADS = python3 scripts/reset_loads.py $(MODEL_ARGS) --part-ports rtl/$(PART_TOP).v \
+  --register ring_rst_sync_n_reg
+
+check-reset-loads: $(CELL_MODELS)
+	@$(RESET_LOADS) --top $(TOP_NETLIST)
+
+check-reset-loads-bad: $(CELL_MODELS)
+	@rm -rf $(CHECKS)/reset_loads_bad && mkdir -p $(CHECKS)/reset_loads_bad
+	python3 $(RESET_LOADS_BAD)/make_bad.py $(TOP_NETLIST) ring_rst_sync_n_reg $(CHECKS)/reset_loads_bad/$(TOP_TOP).v
+	@if $(RESET_LOADS) --top $(CHECKS)/reset_loads_bad/$(TOP_TOP).v > $(CHECKS)/reset_loads_bad/check.log 2>&1; then \
+	  echo "check-reset-loads-bad: the check passed a bad netlist"; exit 1; \
+	fi
+	@while read -r expected; do \
+	  grep -F "$$expected" $(CHECKS)/reset_loads_bad/check.log \
+	    || { echo "check-reset-loads-bad: no '$$expected'"; exit 1; }; \
+	done < $(RESET_LOADS_BAD)/expected.txt
+	@echo "check-reset-loads-bad: pass"

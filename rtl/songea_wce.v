@@ -27,6 +27,7 @@ module songea_wce (
   wire         core_rst_n;
   reg          reset_n;
   wire         ring_rst_sync_n;
+  reg          ring_reset_n;
   wire         ready;
   wire [31:0]  lane_valid;
 
@@ -148,16 +149,22 @@ module songea_wce (
 
   // ring reset in the clk domain, which holds off beats and searches while
   // the ring node is in reset and clears the start reference of the
-  // configuration copy
+  // configuration copy. Only the registered copy is used as data, since the
+  // synchroniser output falls at any time in the cycle and flops that sample
+  // it at one edge could take different values
   wce_rst_sync u_ring_reset_sync (
     .clk         (clk),
     .rst_async_n (ring_rst_n),
     .rst_sync_n  (ring_rst_sync_n)
   );
 
+  always @(posedge clk) begin
+    ring_reset_n <= ring_rst_sync_n;
+  end
+
   // formatter port, where a start request holds in_ready low for a cycle even
   // when it is refused, which keeps the start check off the in_ready path
-  assign accept_next = config_valid & enable & parts_on_next & ~bist_en & ~mbist_start & ring_rst_sync_n;
+  assign accept_next = config_valid & enable & parts_on_next & ~bist_en & ~mbist_start & ring_reset_n;
   assign in_ready = ready & core_rst_n;
 
   // blocks may be offered in the next cycle, where the synchroniser output
@@ -210,7 +217,7 @@ module songea_wce (
   // the partitions are clamped and in reset from the moment rst_n asserts
   assign pwr_off_ack = off_ack | ~core_rst_n;
 
-  assign room_enable = parts_on & ~request_seen & config_valid & ~bist_en & ~mbist_start & ring_rst_sync_n;
+  assign room_enable = parts_on & ~request_seen & config_valid & ~bist_en & ~mbist_start & ring_reset_n;
 
   // partition 0
   wce_part u_part0 (
@@ -527,8 +534,9 @@ module songea_wce (
   // write driver port
   assign out_valid = lane_valid & {32{core_rst_n}};
 
-  // mbist
-  assign start_allowed = parts_on & ~request_seen & config_valid & blocks_empty & (&buffer_empty);
+  // mbist, where a start carried by the first update after a core reset
+  // finds the configuration invalid although config_valid rises with it
+  assign start_allowed = parts_on & ~request_seen & config_valid & ~credit_load & blocks_empty & (&buffer_empty);
 
   wce_mbist u_mbist (
     .clk           (clk),
@@ -554,7 +562,7 @@ module songea_wce (
   wce_cfg u_cfg (
     .clk            (clk),
     .rst_n          (reset_n),
-    .ring_rst_n     (ring_rst_sync_n),
+    .ring_rst_n     (ring_reset_n),
     .scan_en        (scan_en),
     .config_hold    (config_hold),
     .config_request (config_request),

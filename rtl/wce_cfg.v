@@ -61,7 +61,7 @@ module wce_cfg (
       mbist_start <= 1'b0;
     end else begin
       credit_load <= capture & ~config_valid;
-      mbist_start <= capture & ~fresh & (toggle != start_seen) & ring_rst_n;
+      mbist_start <= capture & ~fresh & (toggle != (start_seen ^ mbist_start)) & ring_rst_n;
       if (capture) begin
         config_ack <= request_seen;
         config_valid <= 1'b1;
@@ -72,12 +72,18 @@ module wce_cfg (
   // the start reference follows the ring's toggle and is cleared by the ring
   // reset alone, so that a start in the first update after a core reset is
   // seen and refused. No start is taken during the ring reset, since a word
-  // still in transfer would then differ from the cleared reference.
+  // still in transfer would then differ from the cleared reference. The
+  // reference moves at the edge at which the MBIST controller checks the
+  // start, under the same reset, so that a start taken at the first edge of
+  // a core reset and then dropped is carried again by the next update. A
+  // start still waiting for its check counts as seen, since a request that
+  // stood at the end of a core reset and the ring's next one can be taken at
+  // consecutive edges with the same toggle.
   always @(posedge clk) begin
     if (!ring_rst_n) begin
       start_seen <= 1'b0;
-    end else if (capture && rst_n) begin
-      start_seen <= toggle;
+    end else if (mbist_start && rst_n) begin
+      start_seen <= ~start_seen;
     end
   end
 

@@ -23,12 +23,6 @@ def report(kind, item, text):
         failures.append(item)
 
 
-def pins_of(library, cell, direction):
-    ports = library[cell.master].ports
-    return [bit for port in ports.values() if port.direction == direction
-            for bit in port.bits() if bit in cell.net]
-
-
 def cone(graph, library, logic, net, limit=500):
     """Sources of a net through combinational cells: ports and flop outputs,
     or the first cell that has no combinational model."""
@@ -51,7 +45,7 @@ def cone(graph, library, logic, net, limit=500):
             continue
         cell = graph.instances[driver[0]]
         if cell.master in logic:
-            pending.extend(cell.net[pin] for pin in pins_of(library, cell, "input"))
+            pending.extend(cell.net[pin] for pin in netlist.pins_of(library, cell, "input"))
         elif re.match(r"^(DFF|SDF)", cell.master):
             sources.add((cell.name, driver[1]))
         else:
@@ -71,7 +65,7 @@ def value(graph, library, logic, net, given, memo):
     else:
         cell = graph.instances[driver[0]]
         inputs = {pin: value(graph, library, logic, cell.net[pin], given, memo)
-                  for pin in pins_of(library, cell, "input")}
+                  for pin in netlist.pins_of(library, cell, "input")}
         result = netlist.evaluate(logic[cell.master], inputs)[driver[1]]
     memo[net] = result
     return result
@@ -120,7 +114,7 @@ def main():
     enables = {}
     for cell in parts:
         clamp = "u_clamp" + cell.name[len("u_part"):] + "."
-        outputs = pins_of(library, cell, "output")
+        outputs = netlist.pins_of(library, cell, "output")
         declared = [bit for port in library[PART].ports.values() if port.direction == "output"
                     for bit in port.bits()]
         checked += len(declared)
@@ -163,7 +157,7 @@ def main():
             if not name.startswith(clamp):
                 report("FAIL", "clamps", f"{where} drives {name}, which is not in {clamp[:-1]}")
                 continue
-            others = [gate.net[other] for other in pins_of(library, gate, "input") if other != pin]
+            others = [gate.net[other] for other in netlist.pins_of(library, gate, "input") if other != pin]
             if len(others) != 1:
                 report("FAIL", "clamps", f"{where} reaches {name} with {len(others)} other inputs")
                 continue

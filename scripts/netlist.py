@@ -404,6 +404,13 @@ class Graph:
         return bit
 
 
+def pins_of(library, cell, direction):
+    """Pins of an instance, as bits, that its master gives the direction."""
+    ports = library[cell.master].ports
+    return [bit for port in ports.values() if port.direction == direction
+            for bit in port.bits() if bit in cell.net]
+
+
 LOGIC = re.compile(r"\s*assign\s+(\S+)\s*=\s*([^;]+);")
 
 

@@ -1263,19 +1263,45 @@ module wce_tb;
                             && ((offer_span && !(power_acked && pwr_off_ack === 1'b0)) || pwr_off_ack === 1'b1);
   end
 
-  // ring_rst_n at the last three clk edges. Its synchroniser in the clk domain clears at once and releases at
-  // the second edge, and in_ready and trk_room follow a cycle later, so neither may be high at an edge that
-  // follows a low sample within three edges
-  logic [2:0] ring_low;
-  int         ring_offers;
+  // ring reset span. The register after the clk synchroniser of ring_rst_n clears at the first edge after the
+  // fall and is released at edge 3 or 4 after the rise, and in_ready and trk_room follow it an edge later.
+  // Each span is decided an edge ahead from the times of the last fall and rise, ring_hold where both must be
+  // low and ring_free where the ring reset has no part in in_ready, and a change at the very time of an edge
+  // counts on the lenient side of each
+  realtime ring_fell_at = -2.0;
+  realtime ring_rose_at = -1.0;
+  realtime edge_at [5];
+  bit      ring_hold;
+  bit      ring_free;
+  bit      ready_watch;
+  int      ring_offers;
+
+  always @(negedge ring_rst_n) ring_fell_at = $realtime;
+  always @(posedge ring_rst_n) ring_rose_at = $realtime;
 
   always @(posedge clk) begin
-    ring_low <= {ring_low[1:0], ring_rst_n !== 1'b1};
-    if (ring_low != 3'd0 && in_valid === 1'b1) ring_offers++;
+    realtime released_at;
+    for (int j = 4; j > 0; j--) edge_at[j] = edge_at[j-1];
+    edge_at[0] = $realtime;
+    released_at = (ring_rose_at > ring_fell_at) ? ring_rose_at : $realtime + 1000.0;
+    ring_hold <= ring_fell_at < edge_at[1] && released_at > edge_at[3];
+    ring_free <= ring_fell_at > edge_at[1] || released_at <= edge_at[4];
+    if (ring_hold && in_valid === 1'b1) ring_offers++;
   end
 
   always @(negedge clk) begin
-    wce_watch::room_stop = checks_on && ring_low != 3'd0;
+    wce_watch::room_stop = checks_on && ring_hold;
+  end
+
+  // where the bench keeps every other condition of in_ready, it must be high outside the ring reset's span
+  always @(posedge clk) begin
+    if (checks_on && ready_watch && rst_n === 1'b1 && ring_free && in_ready !== 1'b1) begin
+      if (ring_fell_at > ring_rose_at) begin
+        fail("in_ready fell before the second clk edge after ring_rst_n fell");
+      end else begin
+        fail("in_ready had not risen by edge 5 after ring_rst_n rose");
+      end
+    end
   end
 
   // slot position of the partitions, counted from the opening of the clamps: the partition reset ends in
@@ -1333,8 +1359,8 @@ module wce_tb;
   reset_formatter: assert property (@(posedge clk) disable iff (!checks_on) !rst_n |-> !(in_valid && in_ready))
     else fail("a beat was accepted while rst_n was low");
 
-  reset_ring_formatter: assert property (@(posedge clk) disable iff (!checks_on) (ring_low != 3'd0) |-> !(in_valid && in_ready))
-    else fail("a beat was accepted while the ring node was in reset");
+  reset_ring_formatter: assert property (@(posedge clk) disable iff (!checks_on) ring_hold |-> !in_ready)
+    else fail("in_ready high while the ring node was in reset");
 
   reset_configuration: assert property (@(posedge clk) disable iff (!checks_on || !rst_n) !ring_seen_live |-> !in_ready)
     else fail("in_ready high after a core reset while the ring node has not left its reset, so no configuration can have arrived");
@@ -1944,8 +1970,160 @@ module wce_tb;
     check_counters("end");
   endtask
 
+  // an MBIST start and a core reset of the shortest length, in clk cycle step from about 5 ns before the
+  // start's data byte. The transfer begins at the next ring edge, the clk copy changes at edge 3 or 4 after it
+  // and the start is checked at the edge after that, so a reset before edge 3 must leave REFUSED from the first
+  // update after the reset, and one after edge 4 a test that the reset ended and cleared. A start checked
+  // before the reset shows as in_ready low with rst_n high. The result is 0 for REFUSED, 1 for either and 2
+  // for a test ended by the reset
+  task automatic reset_start_point(input int step, input bit extra, output int result);
+    realtime data_at;
+    realtime begin_at;
+    realtime fall_at;
+    realtime rise_at;
+    realtime edge_time [$];
+    bit      edge_ready [$];
+    realtime after_begin [$];
+    realtime limit;
+    logic [7:0] status;
+    bit      watching;
+    bit      taken;
+    int      shift;
+    int      count;
+    string   what;
+    limit = RING_PERIOD * 6.0 + period_ns * 4.0;
+    wait_ready(4000, "before a start near a core reset");
+    ring_wait(2);
+    if (extra) begin
+      ring_write(CTRL, ring_register[CTRL]);
+      ring_wait(4);
+    end
+
+    watching = 1'b1;
+    fork
+      while (watching) begin
+        @(posedge clk);
+        edge_time.push_back($realtime);
+        edge_ready.push_back(in_ready === 1'b1);
+      end
+      begin
+        fork
+          ring_write(MBIST_CTRL, 8'h01);
+          begin
+            wait (ring_request);
+            repeat (3) @(posedge ring_clk);
+            data_at = $realtime + RING_PERIOD;
+            // counted from the ring edge before the data byte's, since a ring period is 17 clk periods to
+            // within 8 ps, so that each step falls in its own cycle of the transfer's edges
+            @(posedge clk);
+            repeat (int'(RING_PERIOD / period_ns) - 5 + step) @(posedge clk);
+            #(period_ns * (0.1 + 0.8 * random_fraction()));
+            fall_at = $realtime;
+            rst_n = 1'b0;
+            clear_model();
+            #(period_ns * 8.0);
+            rise_at = $realtime;
+            rst_n = 1'b1;
+          end
+          begin
+            wait (ring_request);
+            repeat (5) @(posedge ring_clk);
+            begin_at = $realtime;
+          end
+        join
+        credit_limit = int'(ring_register[LANE_CREDIT][3:0]);
+        weights_from_ring();
+        while (in_ready !== 1'b1 && $realtime - rise_at <= limit) @(posedge clk);
+        ring_wait(6);
+        ring_read(MBIST_STATUS, status);
+        watching = 1'b0;
+      end
+    join
+    what = $sformatf("start with a core reset %0.1f ns after its data byte", fall_at - data_at);
+
+    // edges from the start of the transfer, where an edge at that very time may count as edge 0 or 1
+    taken = 1'b0;
+    for (int i = 0; i < edge_time.size(); i++) begin
+      if (edge_time[i] >= begin_at) after_begin.push_back(edge_time[i]);
+      if (edge_time[i] > begin_at && edge_time[i] < fall_at) begin
+        if (!edge_ready[i]) begin
+          taken = 1'b1;
+        end else if (taken) begin
+          fail($sformatf("%s: in_ready rose again before the reset, so no test ran", what));
+        end
+      end
+    end
+    shift = (after_begin[0] == begin_at) ? 1 : 0;
+    if (!taken && fall_at > after_begin[5 + shift]) begin
+      fail($sformatf("%s: in_ready did not fall for the start by edge 6 after the transfer began", what));
+    end
+
+    // in_ready after the reset
+    count = 0;
+    for (int i = 0; i < edge_time.size(); i++) begin
+      if (edge_time[i] > rise_at) begin
+        count++;
+        if (count <= 22 && edge_ready[i]) begin
+          fail($sformatf("%s: in_ready high at edge %0d after rst_n rose, before the clamps open", what, count));
+        end
+        if (count > 22 && !edge_ready[i] && edge_time[i] - rise_at > limit) begin
+          fail($sformatf("%s: in_ready low %0.1f ns after rst_n rose, as if a test had started", what,
+                         edge_time[i] - rise_at));
+          break;
+        end
+      end
+    end
+
+    // refused, ended by the reset, or either with the reset between edges 3 and 4
+    if (taken || fall_at > after_begin[3 + shift]) begin
+      result = 2;
+      if (status !== 8'h00) fail($sformatf("%s: MBIST_STATUS reads %02h, expected 00", what, status));
+    end else if (fall_at < after_begin[2]) begin
+      result = 0;
+      if (status !== REFUSED) fail($sformatf("%s: MBIST_STATUS reads %02h, expected 08", what, status));
+    end else begin
+      result = 1;
+      if (status !== 8'h00 && status !== REFUSED) begin
+        fail($sformatf("%s: MBIST_STATUS reads %02h, expected 00 or 08", what, status));
+      end
+    end
+  endtask
+
+  // each cycle once, and again after a write where REFUSED is due. The request toggle can stand at 1 through
+  // the reset, which brings an update at edge 6 while the partitions are off, and a core reset mostly leaves
+  // it at 0, so the write gives the other value
+  task automatic reset_start_sweep();
+    int result;
+    int counts [3];
+    beat_mode = BEAT_OFF;
+    bist_start_cycle = -1;
+    counts = '{0, 0, 0};
+    for (int step = 0; step < 43; step++) begin
+      reset_start_point(step, 1'b0, result);
+      counts[result]++;
+      if (result == 0) begin
+        reset_start_point(step, 1'b1, result);
+        counts[result]++;
+      end
+    end
+    $display("start near a core reset: %0d refused, %0d ended by the reset, %0d at edge 3 or 4", counts[0], counts[2],
+             counts[1]);
+    if (counts[0] == 0 || counts[2] == 0) fail("the starts near a core reset missed one of the outcomes");
+  endtask
+
   task automatic run_resets();
     power_on(1'b1);
+
+    // in_ready at both ends of a ring reset, with nothing else to hold it low
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(8);
+      ready_watch = 1'b1;
+      ring_reset(4, 1'b1);
+      wait_cycles(12);
+      ready_watch = 1'b0;
+      ring_wait(4);
+    end
+
     credit_mode = CREDIT_PROMPT;
     beat_mode = BEAT_RANDOM;
     gap_percent = 10;
@@ -2051,6 +2229,8 @@ module wce_tb;
     check_stalled(8, "credits after both resets");
     credit_mode = CREDIT_PROMPT;
     wait_drained(8000, "traffic after the credit check");
+
+    reset_start_sweep();
   endtask
 
   // each reset at each cycle of a configuration transfer

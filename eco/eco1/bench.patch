@@ -9,7 +9,7 @@ diff -ruN a/tb/wce_tb.sv b/tb/wce_tb.sv
    localparam logic [7:0] DROP_LO = 8'h10;
    localparam logic [7:0] DROP_HI = 8'h11;
    localparam logic [7:0] COMMIT_LO = 8'h12;
-@@ -1373,6 +1374,101 @@
+@@ -1399,6 +1400,101 @@
        else fail($sformatf("lane %0d changed its byte between bytes", k));
    end
  
@@ -111,7 +111,7 @@ diff -ruN a/tb/wce_tb.sv b/tb/wce_tb.sv
    // waits
    task automatic wait_cycles(input int cycles);
      repeat (cycles) @(posedge clk);
-@@ -2269,6 +2365,184 @@
+@@ -2449,6 +2545,184 @@
      end
    endtask
  
@@ -296,7 +296,7 @@ diff -ruN a/tb/wce_tb.sv b/tb/wce_tb.sv
    task automatic run_ring();
      logic [7:0] address;
      logic [7:0] value;
-@@ -2297,13 +2571,14 @@
+@@ -2477,13 +2751,14 @@
      ring_expect(MBIST_FAIL0, 8'h00, 8'hff, "reset value");
      ring_expect(MBIST_FAIL1, 8'h00, 8'h0f, "reset value");
      ring_expect(PWR_STATUS, PART_ON | CFG_VALID, 8'h07, "running");
@@ -312,7 +312,7 @@ diff -ruN a/tb/wce_tb.sv b/tb/wce_tb.sv
      for (int i = 0; i < 10; i++) begin
        ring_write(unmapped[i], 8'(random_word()));
        ring_expect(unmapped[i], 8'h00, 8'hff, "unmapped address");
-@@ -2313,12 +2588,14 @@
+@@ -2493,12 +2768,14 @@
      ring_write(MBIST_STATUS, 8'hff);
      ring_write(MBIST_FAIL0, 8'hff);
      ring_write(PWR_STATUS, 8'hff);
@@ -327,7 +327,7 @@ diff -ruN a/tb/wce_tb.sv b/tb/wce_tb.sv
      ring_expect(COMMIT_LO, 8'h00, 8'hff, "write to a status register");
      ring_expect(DROP_HI, 8'h00, 8'hff, "write to a status register");
  
-@@ -2407,6 +2684,63 @@
+@@ -2587,6 +2864,63 @@
      check_counters("ring");
    endtask
  
@@ -391,7 +391,7 @@ diff -ruN a/tb/wce_tb.sv b/tb/wce_tb.sv
    // an MBIST start in the first packet that the node takes after ring_rst_n rises, byte 0 at the third ring
    // edge, on a clk domain with nothing held. The ring's update after its reset gives the clk domain the reset
    // values and no start (specification, Register ring), so in_ready rises before the start's own update begins
-@@ -2818,9 +3152,13 @@
+@@ -2998,9 +3332,13 @@
        "resets":   run_resets();
        "phases":   run_phases();
        "eod":      run_eod();

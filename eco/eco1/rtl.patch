@@ -1,7 +1,7 @@
 diff -ruN a/rtl/songea_wce.v b/rtl/songea_wce.v
 --- a/rtl/songea_wce.v
 +++ b/rtl/songea_wce.v
-@@ -81,10 +81,11 @@
+@@ -82,10 +82,11 @@
    wire         enable;
    wire         credit_load;
    wire         mbist_start;
@@ -15,7 +15,7 @@ diff -ruN a/rtl/songea_wce.v b/rtl/songea_wce.v
  
    // raw partition outputs
    wire         part0_blk_ready;
-@@ -287,7 +288,8 @@
+@@ -294,7 +295,8 @@
      .bist_bg      (bist_bg),
      .bist_fail    (buffer_fail[0]),
      .packer_idle  (packer_idle[0]),
@@ -25,7 +25,7 @@ diff -ruN a/rtl/songea_wce.v b/rtl/songea_wce.v
    );
  
    // partition 1
-@@ -365,7 +367,8 @@
+@@ -372,7 +374,8 @@
      .bist_bg      (bist_bg),
      .bist_fail    (buffer_fail[1]),
      .packer_idle  (packer_idle[1]),
@@ -35,7 +35,7 @@ diff -ruN a/rtl/songea_wce.v b/rtl/songea_wce.v
    );
  
    // partition 2
-@@ -443,7 +446,8 @@
+@@ -450,7 +453,8 @@
      .bist_bg      (bist_bg),
      .bist_fail    (buffer_fail[2]),
      .packer_idle  (packer_idle[2]),
@@ -45,7 +45,7 @@ diff -ruN a/rtl/songea_wce.v b/rtl/songea_wce.v
    );
  
    // partition 3
-@@ -521,7 +525,8 @@
+@@ -528,7 +532,8 @@
      .bist_bg      (bist_bg),
      .bist_fail    (buffer_fail[3]),
      .packer_idle  (packer_idle[3]),
@@ -55,7 +55,7 @@ diff -ruN a/rtl/songea_wce.v b/rtl/songea_wce.v
    );
  
    // write driver port
-@@ -549,7 +554,7 @@
+@@ -557,7 +562,7 @@
    );
  
    // configuration and status transfer
@@ -78,7 +78,7 @@ diff -ruN a/rtl/wce_cfg.v b/rtl/wce_cfg.v
    output reg         status_request,
    input  wire        status_ack
  );
-@@ -127,7 +127,7 @@
+@@ -133,7 +133,7 @@
  
    always @(posedge status_clk) begin
      if (!rst_n) begin
