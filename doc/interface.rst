@@ -78,7 +78,7 @@ released and all of these held in the cycle before:
 
 - the clk domain had taken the configuration from the ring since the core
   reset (PWR_STATUS.CFG_VALID), and its copy of CTRL.ENABLE was 1,
-- the clk synchroniser of ``ring_rst_n`` was released,
+- the register after the clk synchroniser of ``ring_rst_n`` was released,
 - the power controller was on, or in its last cycle before the clamps open,
   and the synchronised ``pwr_off_req`` was low,
 - no MBIST test was running and no MBIST start was being checked,
@@ -102,11 +102,11 @@ After a core reset ``in_ready`` stays low at least until the clamps open, at
 edge 22 after ``rst_n`` rises, and until the clk domain has taken its first
 configuration update from the ring.
 
-A ring reset takes ``in_ready`` low at the first clk edge after
-``ring_rst_n`` asserts, so a beat can still be taken at that edge. The clk
-synchroniser of ``ring_rst_n`` is released at edge 2 or 3 after
-``ring_rst_n`` rises, and ``in_ready`` can rise one edge later. ``trk_room``
-is low over the same span.
+A ring reset takes ``in_ready`` low at the second clk edge after
+``ring_rst_n`` asserts, so beats can still be taken at the first two edges.
+The clk synchroniser of ``ring_rst_n`` is released at edge 2 or 3 after
+``ring_rst_n`` rises and a register follows it, so ``in_ready`` can rise at
+edge 4 or 5. ``trk_room`` is low over the same span.
 
 Write driver interface
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -153,7 +153,8 @@ reset until then. An update is therefore taken at edge 6 at the earliest,
 and a request that stands when the reset ends is taken exactly there, with
 the count loaded at edge 7. Credits sampled at edge 7 or before are always
 lost. With the toggle at 0, the first update is the one that the ring sends
-when it sees the copy invalid, some ring_clk cycles later.
+when it sees the copy invalid, some ring_clk cycles later, and a second
+follows when its acknowledge returns, which leaves the toggle at 0.
 
 Power interface
 ~~~~~~~~~~~~~~~
@@ -319,7 +320,9 @@ clk edge if all of these hold:
 
 - the partitions are on (PART_ON) and the synchronised ``pwr_off_req`` is
   low,
-- the clk copy of the configuration is valid (CFG_VALID),
+- the clk copy of the configuration was valid (CFG_VALID) before the
+  transfer that carries the start, so a start in the first transfer after
+  a core reset is refused,
 - no block is held in the beat register, the block FIFOs, the port
   registers or the partitions,
 - every encoded-bit buffer is empty, with no partial word open and no packer
@@ -395,8 +398,8 @@ that ends every slot's first cycle, whether a search runs or not, and the
 search uses them throughout.
 
 ``blk_ready`` does not depend on ``blk_valid``. It is high while the input
-register is empty, except in the first cycle after reset, so a block is
-taken at most every second cycle. The held block is written to its window
+register is empty, except in the first cycle with ``rst_n`` high, so a block
+is taken at most every second cycle. The held block is written to its window
 in the first cycle in which ``bist_en`` is low and was low in the cycle
 before, the track's window holds fewer than 64 blocks and the search does
 not read the block's bank, and ``blk_ready`` rises at the edge of that
@@ -410,13 +413,15 @@ most one codeword in a slot.
 
 ``part_idle`` is low in every cycle of a search and in the cycle before a
 search's first cycle. It is also low in the last cycle of a slot and in the
-first cycle of the next if, in the cycle before, the next slot's track had a
-block in its window or input register or took one at the edge that ended
-that cycle, whether a search then starts or not.
+first cycle of the next, each if, in the cycle before it, the next slot's
+track had a block in its window or input register or took one at the edge
+that ended that cycle, whether a search then starts or not.
 
 A ``bist_op`` given in cycle n while ``bist_en`` is high is applied to both
 banks in cycle n+1, and a read's mismatch shows on ``bist_fail`` in cycle
 n+3 for one cycle. ``bist_op`` is ignored while ``bist_en`` is low.
+``bist_en`` may rise only while the partition holds no block, since the test
+overwrites both window SRAMs.
 
 
 Where requests meet
@@ -470,7 +475,9 @@ Buffers and lanes
      - outcome
    * - packer and a lane on the buffer's port in one cycle
      - The packer takes the port, and the lane waits for its next turn,
-       eight cycles later.
+       eight cycles later. The packer holds the port for four cycles a
+       codeword, so a lane that has a credit and a byte of a complete word
+       in cycle n reads the byte by cycle n+16.
    * - several lanes on the buffer's port
      - The port is offered to the buffer's eight lanes in a fixed rotation,
        one lane a cycle. A lane with nothing to send leaves its cycle
@@ -602,8 +609,8 @@ Power and resets
      - The ring registers take their reset values, and the clk copy takes
        them with the ring's update after the reset. Lane credit counts and
        MBIST tests are unaffected. ``in_ready`` and ``trk_room`` are low
-       from the first clk edge after ``ring_rst_n`` asserts until edge 3 or
-       4 after it rises (Formatter interface).
+       from the second clk edge after ``ring_rst_n`` asserts until edge 4 or
+       5 after it rises (Formatter interface).
    * - ring reset during a configuration transfer
      - The clk copy takes either the values in transfer or the ring's reset
        values, then the reset values with the ring's update. A start carried

@@ -147,8 +147,9 @@ last flag is kept for every stored block.
 An accepted block is held in the partition's input register until it is
 written. The write takes place in a cycle in which the block's bank is not
 being read by the search and the track's window has room. ``blk_ready`` is
-high while the input register is empty, except in the first cycle after the
-partition reset, so a block is accepted at most every second cycle.
+high while the input register is empty, except in the first cycle with the
+partition's ``rst_n`` high, so a block is accepted at most every second
+cycle.
 
 Slots
 ~~~~~
@@ -192,10 +193,12 @@ cycle    work
 39       commit: track state, codeword, seed and window pointer
 ======== ==========================================================
 
-The codeword appears on ``cw_valid`` in the first cycle of the next slot.
-At C = 12 a slot has 43 batches of 12 paths in cycles 5 to 47 (the last batch
-holds paths 504 to 511 and four empty places), compare-select ends in cycle
-49 and the commit is in cycle 50.
+A search reads only the blocks of its path, so a path that stops at a last
+block leaves out the later reads. The codeword appears on ``cw_valid`` in
+the first cycle of the next slot. At C = 12 a slot has 43 batches of 12
+paths in cycles 5 to 47 (the last batch holds paths 504 to 511 and four
+empty places), compare-select ends in cycle 49 and the commit is in cycle
+50.
 
 Each segment analyser summarises one candidate of a block: its bit sum, the
 highest and lowest prefix sums, the leading and trailing runs with their
@@ -220,8 +223,8 @@ leaves with its local track number and block i's last flag.
 
 ``part_idle`` is low in every cycle of a search and in the cycle before one
 starts. It is also low in the last cycle of a slot and the first cycle of the
-next when the next slot's track holds a block, whether a search then starts
-or not. The power-down order needs only the first rule.
+next, each if, in the cycle before it, the next slot's track held a block,
+whether a search then starts or not. The power-down order needs only the first rule.
 
 
 Top ``songea_wce``
@@ -280,7 +283,9 @@ completed with zero bits and the offset returns to zero.
 A track's free words are 32 less its complete unsent words, less one while a
 partial word is open. ``trk_room[t]`` is high while the track has at least
 three free words, which covers the flush of a last codeword (a 63-bit partial
-word plus 67 bits).
+word plus 67 bits). A word stops counting at the edge that ends its last
+byte's buffer read, and ``trk_room`` is a register, so a read in cycle n
+frees the word from cycle n+2, the cycle of that byte's ``out_valid``.
 
 Lanes
 ~~~~~
@@ -288,8 +293,8 @@ Lanes
 Lane k carries global track k. Each lane unloader holds one byte and sends
 the bytes of complete words in stream order, byte 0 of a word (bits 7:0)
 first. It reads the buffer once for each byte. The packer's accesses take the
-SRAM port first, then the lanes in turn. A lane sends when it holds a byte
-and its credit count is above zero, and each byte sent costs one credit.
+SRAM port first, then the lanes in turn. A lane reads a byte only while its
+credit count is above zero, and the read costs one credit.
 
 Clamps
 ~~~~~~
@@ -363,9 +368,10 @@ is held in any partition (blocks sent less codewords received is zero),
 every packer offset is zero and every buffer is empty. Otherwise it is refused and
 the REFUSED status bit is set. While a test runs, ``in_ready`` is low and a
 power-down waits for its end. A beat accepted at the edge at which a start is
-accepted stays in its FIFO until the test ends, since no block is written to
-a window while ``bist_en`` is high. A test takes 2,560 operations plus the
-pipeline, about 2,570 cycles.
+accepted waits in its FIFO and port register until the test ends, since
+``blk_valid`` is low during the test and rises again at the edge after the
+one that ends it. A test takes 2,560 operations plus the pipeline, about
+2,570 cycles.
 
 
 Register ring
@@ -387,21 +393,30 @@ the first copy after a ring reset (interface description, Status copies).
 
 After a reset of either domain alone the two copies are made equal again.
 The clk domain marks its copy invalid at reset, and the ring sends an update
-whenever it sees the copy invalid. The ring also sends an update when its
-own reset ends, which gives the clk domain the ring's reset values and
-never carries a start. A start written before that update begins is
-carried by the next transfer. New weights reach a search only at the start
-of a slot.
+whenever it sees the copy invalid. A core reset alone is therefore followed
+by up to two updates, since the ring still sees the copy invalid while the
+first is in transfer and sends another when its acknowledge returns. The
+ring also sends an update when its own reset ends, which gives the clk
+domain the ring's reset values and never carries a start. A start written
+before that update begins is carried by the next transfer. New weights
+reach a search only at the start of a slot.
 
 A start is carried as a toggle. The clk side compares it with its start
-reference, the toggle of the last update taken, and only the ring reset
-clears that reference. A core reset therefore leaves it, so a start carried
-by the first update after a core reset is seen and refused, while an
-unchanged toggle starts nothing. No update, and so no start, is taken
-while the clk copy of ``ring_rst_n`` is asserted. A request that the ring
-raised just before its reset can still stand at the clk synchroniser when
-a shorter core reset ends, and would otherwise bring the old configuration
-over while the ring node is in reset.
+reference, the toggle of the last start that the MBIST controller checked,
+and only the ring reset clears that reference. The reference moves at the
+edge at which the controller checks the start, under the same reset, so a
+start taken at the first clk edge of a core reset, which the reset then
+drops, is carried again by the next update. A start that waits for its check
+counts as seen, since a request that stood at the end of a core reset and
+the ring's next transfer can be taken at consecutive edges with the same
+toggle. A core reset leaves the reference, so a start carried by the first
+update after a core reset is seen and refused, since the check counts the
+configuration as invalid in the cycle in which that update is applied. An
+unchanged toggle starts nothing. No update, and so no start, is taken while
+the clk copy of ``ring_rst_n`` is asserted. A request that the ring raised
+just before its reset can still stand at the clk synchroniser when a shorter
+core reset ends, and would otherwise bring the old configuration over while
+the ring node is in reset.
 
 
 Clocks and resets
@@ -423,9 +438,12 @@ and ``ring_out_valid`` are gated by the synchroniser output, so no port
 offers or accepts a transfer once its domain's reset has asserted. Every
 other flop resets synchronously, and every clock gate is enabled while its
 domain is in reset, so that the flops behind it take their reset values.
-``ring_rst_n`` also has a third synchroniser on clk, whose output holds
-``in_ready`` and ``trk_room`` low, stops the clk side from taking a
-configuration update and clears its start reference (Register ring).
+``ring_rst_n`` also has a synchroniser on clk, followed by a register whose
+output holds ``in_ready`` and ``trk_room`` low, stops the clk side from
+taking a configuration update and clears its start reference (Register
+ring). The synchroniser output falls at any time in a cycle, so it drives
+that register alone, and every flop that reads the ring reset as data sees
+the same value at an edge.
 
 ================= ================= ============================================
 reset             minimum length    effect of this reset alone
@@ -448,10 +466,10 @@ ring_rst_n        4 ring_clk cycles The ring registers take their reset values
                                     enable. Lane credit counts and MBIST runs
                                     are unaffected. The clk side keeps
                                     ``in_ready`` and ``trk_room`` low and
-                                    takes no beat from the first clk edge
-                                    after ``ring_rst_n`` asserts until edge 3
-                                    or 4 after it is released, the delay of
-                                    the clk synchroniser and one register.
+                                    takes no beat from the second clk edge
+                                    after ``ring_rst_n`` asserts until edge 4
+                                    or 5 after it is released, the delay of
+                                    the clk synchroniser and two registers.
 partition reset   16 clk cycles     Given by the power controller. The window
                                     pointers, track states and search engine
                                     clear.
@@ -968,13 +986,13 @@ and the last flag of its block i
 empty, and high whenever it is empty
 ``part_idle`` low in every cycle of a search and in   Commit
 the cycle before one starts
-``trk_room`` low at every edge that follows, within   Clocks and resets,
-three clk edges, an edge at which ``ring_rst_n`` is   ``ring_rst_n``
-low
+``trk_room`` low from the second clk edge after      Clocks and resets,
+``ring_rst_n`` falls until edge 4 or 5 after it      ``ring_rst_n``
+rises
 ===================================================== ==========================
 
 The ready flop leaves the partition reset low, so ``blk_ready`` is low in
-the first cycle after the reset although the input register is empty. The
+the first cycle with ``rst_n`` high although the input register is empty. The
 checker allows that one cycle.
 
 The partition bench connects the checker to its dut. Its run sweep sends
@@ -1031,6 +1049,27 @@ One mbist run has window bank 1 of partition 1 faulty (SRAM 3). The other
 has SRAMs 0, 4, 7, 8 and 10, so that every partition and two of the buffers
 have a faulty SRAM in one of the two runs. Each run requires exactly its
 listed fail bits.
+
+Resets and an MBIST start
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resets run begins with six ring resets alone at random phases. From
+the second clk edge after ``ring_rst_n`` falls until edge 4 or 5 after it
+rises, ``in_ready`` and ``trk_room`` must be low, and outside that span,
+with every other condition of ``in_ready`` held, ``in_ready`` must be high.
+A fall or rise at the very time of a clk edge is judged on the lenient
+side.
+
+The run then sweeps a core reset of 8 cycles over an MBIST start, in 43
+steps of one clk cycle from about 5 ns before the start's data byte to
+45 ns after it. A reset that falls before edge 3 after the start's transfer
+begins must leave MBIST_STATUS at REFUSED, one that falls after edge 4 a
+status of 0 (a test that the reset ended and cleared), and one between them
+either. ``in_ready`` must stay low until edge 22 after ``rst_n`` rises and
+be high within 124.7 ns (six ring_clk cycles and four clk cycles). Each
+step that expects REFUSED runs again after a CTRL write, so that the request
+toggle stands at 0 in one and at 1 in the other. A lost start between
+edges 3 and 4 would pass, since both results are allowed there.
 
 Start after a ring reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1146,11 +1185,16 @@ check-dist-drain-bad tests/cases/dist_drain_bad keeps the distribution sending
                      during the power-down drain, and the pwrdown run fails on
                      the ``blk_valid`` rule
 check-reset-bad      without the ring reset term of ``in_ready`` and
-                     ``trk_room`` the resets run fails on the formatter rule,
-                     with a start that waits for a valid configuration the
-                     mbist run fails for want of REFUSED, and with updates
-                     taken during the ring reset the ring run fails on the
-                     reset_configuration rule (tests/cases/reset_bad)
+                     ``trk_room``, or with the synchroniser output in place
+                     of the register after it, the resets run fails on the
+                     formatter rule, with a start that waits for a valid
+                     configuration the mbist run fails for want of REFUSED,
+                     with updates taken during the ring reset the ring run
+                     fails on the reset_configuration rule, and without the
+                     start check's term for the first update, with the start
+                     reference moved at the capture, or with a waiting start
+                     not counted as seen, the resets run's sweep fails
+                     (tests/cases/reset_bad)
 check-mutants        each survivor of the mutant draws that a run now
                      catches, applied by hand (tests/cases/mutants/NAME with a
                      plusargs file), fails that run with the expected message
@@ -1243,6 +1287,13 @@ songea_wce 13  stage 1 of the configuration    top bench, run     caught, since 
                                                                   but no longer in run 024, after
                                                                   the fix of review row F27 and the
                                                                   twelve-run bench
+songea_wce 20  ``fresh`` stuck at 0 in the     none (reasoning    left: no port changes, since the
+               start term of ``wce_cfg``       only)              ring sends a fresh transfer's
+                                                                  toggle as 0 and every fresh
+                                                                  transfer follows a ring reset,
+                                                                  which clears the start reference
+                                                                  to 0, so the term never acts.
+                                                                  Not proved (signoff/pending)
 songea_wce 95  ring's ``fresh`` cleared in     top bench, run     caught, with the start carried
                every cycle after its reset     ring               by the ring's first update, so
                                                                   ``in_ready`` never rises before
