@@ -88,6 +88,12 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
                     route: 1,096 cells, none
                     moved; congestion and
                     setup misses stop it
+030    wce_part     rebuild for the top's    +8.8 (7)  0          +15.2  0         0     19,672 (die)
+                    repaired RTL (SIGNOFF
+                    PASS)
+030    songea_wce   repaired RTL, to global  +11.8 (11) n/a       +15.4  0         n/a   119,552 (die)
+                    route; detailed route
+                    stopped out of memory
 ====== ============ ======================== ========= ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.
@@ -110,7 +116,8 @@ Hold, overflow and DRC are not measured before the clock tree and routing.
 
 (10) the flow's final report at SS and FF; the partition's sign-off of
      run 028 is in its record.
-(11) global route of the build with 6,966 tree-stage hold buffers.
+(11) global route; in run 028 of the build with 6,966 tree-stage hold
+     buffers.
 (12) the incremental route's GRT-0115 warning; it gives no count. Slack
      on global route parasitics, on run 028's global-routed top.
 

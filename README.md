@@ -13,24 +13,30 @@ The picture is the routed top of run 026: signal and clock wires in the
 strip and the channels below and between the four partitions, with the
 supply grid and fill hidden.
 
-**Status: Release 1.0 is signed off; release 1.1 is open.** At commit
-b91eec9, on run 026's databases, `make signoff` gave SIGNOFF PASS for
-`wce_part` and `songea_wce` and every own check passed. The partition
-rebuilt from an empty folder in run 028 repeats those figures and passed
-sign-off again. Release 1.1 adds
-ECO 1 (lane credit overflow, LANE_STATUS at 0x0D) as a script on the
-released top's final database. Its patches pass the bench with mutants,
-its cones are found by proof and were placed with no released cell moved
-in trials to global route (run 029), but the copied cones miss setup and
-the incremental route leaves congestion, so no ECO top has been routed or
-signed off. A rebuild of the top does not
-repeat exactly: the tree stage breaks a tie by memory address, so two
-builds of one checkout gave 6,961 or 6,966 hold buffers there (run 028,
-review row F34). The history of the runs is in runs/index.rst.
+**Status: the top's RTL has changed since release 1.0 and its new layout
+is not yet signed off; release 1.1 is open.** Release 1.0 was signed off at
+commit b91eec9 on run 026's databases (SIGNOFF PASS for `wce_part` and
+`songea_wce`, every own check passing). The top's RTL now carries two
+repairs of the configuration transfer between ring_clk and clk (review
+rows F35 and F36): an MBIST start near a core reset is refused instead of
+running after the reset or being lost, and the clk copy of `ring_rst_n`
+reaches every flop through one register. The partition's RTL is
+unchanged; rebuilt from an empty folder in run 030, it repeats run 025's
+figures and passed sign-off again at commit 36477cb's sources. The top's
+new layout from the repaired RTL has reached global route (run 030), so
+the top figures below are those of release 1.0's layout, whose RTL lacks
+the repairs. Release 1.1 adds ECO 1 (lane credit overflow, LANE_STATUS at 0x0D) as a script on the top's final
+database. Its patches apply to the repaired RTL and pass the bench, its
+cones are found by proof and were placed with no released cell moved in
+trials to global route (run 029), but the copied cones missed setup and
+the incremental route left congestion, so no ECO top has been routed or
+signed off. A rebuild of the top does not repeat exactly: the tree stage
+breaks a tie by memory address (run 028, review row F34). The history of
+the runs is in runs/index.rst.
 
 ## Targets and results
 
-Figures come from the closing make at commit b91eec9 on run 026's databases ("run 026") unless another run is named; the partition's stages are those of run 025.
+Figures come from the closing make at commit b91eec9 on run 026's databases ("run 026") unless another run is named; the partition's stages are those of run 025, which run 030 repeats. The top's figures are of release 1.0's layout, built before the repairs of review rows F35 and F36.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -40,7 +46,7 @@ Figures come from the closing make at commit b91eec9 on run 026's databases ("ru
 | track interval | <= 320 cycles | 320 cycles | bench, workload run |
 | bench runs | all pass, at most 12 runs | partition 15 of 15, top 16 of 16 in 12 runs; gatesim 24 of 24 at each level | run 026 sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | run 026 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%; top 96.7% and 90% (survivors and their proofs in signoff/pending) | run 026 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%; top 96.7% and 90%, and 93.3% and 90% on the repaired RTL (survivors and their proofs in signoff/pending) | run 026 sign-off; run 030 for the repaired RTL |
 | cells (estimates) | about 25,000 a partition, 12,000 top | partition 52,268 synthesized; top 16,158 synthesized, 28,218 placed; 208,724 at all levels | run 025 |
 | die outline | 5:1, at most 121,200 um2 | 773.150 x 154.630 um, 5.000:1, 119,552 um2 | run 026 sign-off (goals) |
 | partition utilization | 54% within half a point | 53.58% routed | run 026 (the partition of runs 022 to 025) |
@@ -77,11 +83,20 @@ levels (runs 024 and 025); the UPF and its check; the hand-off views
 (`make handoff`); the project's own checks, each with a run on a bad
 input.
 
-Open: the surviving mutants, listed in signoff/pending, each kept with
+Open: the top's layout from the repaired RTL and its sign-off (run 030:
+global route with setup +11.8 ps and hold +15.4 ps, no overflow; its
+detailed route was stopped out of memory beside CI and other runs),
+so the top is not signed off at this commit; review row F37, a standing
+configuration request taken at edge 6 after a core reset while the ring
+loads its next transfer, which can mix the two words in the clk copy and
+the credit load, with no fix yet; the surviving mutants, listed in
+signoff/pending, each kept with
 a proof by `make prove-mutants` that it changes no port while `scan_en`
 is 0 (wce_part 23, 105, 108 and 109 by miters in SBY on one unit's cone
 each, at commit aa68337; wce_part 1 and 4 and songea_wce 2, 98 and 102 by Yosys equivalence,
-98 with `bist_en` held at 0); the tree stage's branches to the four SRAMs, fed over wires of about
+98 with `bist_en` held at 0), except songea_wce 20 of the draw on the
+repaired RTL, whose `fresh` term in the start check never acts and has
+no proof); the tree stage's branches to the four SRAMs, fed over wires of about
 120 um because the stage sorts distances as strings, whose delay made
 the routed repair necessary (review row F29: run 027's trial of a fix
 met routed hold without the repair but was not landed); the router's
@@ -121,13 +136,14 @@ make eco1-sources eco1-synth eco1-final  # ECO 1: patched sources, their netlist
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit d2b389d in 21 minutes
-with an empty HOME (26 steps: lock, model
+`bash .ci/run` passed on a clean clone of commit ea41960 in 23 minutes
+with an empty HOME (28 steps: lock, model
 self-test, kit views, vector cases, function checks of both levels and of
 ECO 1's patched sources with the bench's runs and coverage, the top's and
 ECO 1's mutants, the partition flow through global placement with its
-checks, early sign-off of all three levels, the floorplan, bump and clamp
-checks and their bad cases, and the four-state simulations). CI
+checks, early sign-off of all three levels, the floorplan, bump, clamp
+and reset-load checks and their bad cases, and the four-state
+simulations). CI
 legalises the partition's scan-stitched global placement and leaves out
 the repair stage (`make ci-place`).
 
