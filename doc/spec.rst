@@ -1244,14 +1244,14 @@ wce_part 103   pending probe, stored blocks    partition bench,   caught
                                                run sweep
 wce_part 104   window probe of the block       partition bench,   caught
                written in a slot's last cycle  run sweep
-wce_part 105   ``hold_a_load`` in every cycle  proof part_105     left: no score and no output of
-               of a search                     (SBY)              an analyser to the path state
-                                                                  changes while ``scan_en`` is 0,
-                                                                  since ``summary_a`` differs only
-                                                                  in cycles 2 and 4 of a search,
-                                                                  where the scorers' batch holds no
-                                                                  valid path and the depth-1
-                                                                  combiners do not read it
+wce_part 105   ``hold_a_load`` in every cycle  attempt part_105   left, not proved: no score and no
+               of a search                     (SBY, undecided)   output of an analyser to the path
+                                                                  state changes while ``scan_en``
+                                                                  is 0, since ``summary_a`` differs
+                                                                  only in cycles 2 and 4 of a
+                                                                  search, where the scorers' batch
+                                                                  holds no valid path and the
+                                                                  depth-1 combiners do not read it
 wce_part 108   row 3's clock gate not opened   proof part_108     left, like 23 (row 3 is written
                by the reset                    (SBY)              in cycle 7 and read in cycle 16)
 wce_part 109   analyser 4's stage-1 gate open  proof part_109     left: no score and no summary
@@ -1350,7 +1350,8 @@ part_007 and part_035 of ``make check-mutants`` hold them.
 
 Two attempts on wce_part 23, 105, 108 and 109 by Yosys equivalence were
 undecided, and their cases keep them as attempt.tcl. The proofs that stand
-are the miters in SBY described after them.
+for 23, 108 and 109 are the miters in SBY described after them. The miter
+of 105 is undecided too.
 
 A proof of wce_part 23 was tried on the search path (slot control, path
 state, the 16 scorers, compare-select and commit), with the scorers and
@@ -1407,41 +1408,52 @@ is read from the RTL and not proved. Run on its own, it took about 187,000
 clauses for each step and was undecided in step 32 of 36, with 6.2 million
 clauses, at its limit of 20 minutes.
 
-The proofs of 23, 105, 108 and 109 that stand are miters in SBY. Each
-holds the RTL and the patched copy side by side on the same inputs
-(tests/cases/mutants/miter.tcl reads both and renames the copy's modules
-with a gate\_ prefix), with ``scan_en`` at 0 and both designs in reset in
-the first cycle, and proves its assertions by k-induction 4 deep
-(smtbmc with Yices). Besides the outputs, the assertions hold invariants
-taken from the slot's schedule, each proved with the rest.
+The miters of 23, 105, 108 and 109 hold the RTL and the patched copy side
+by side on the same inputs (tests/cases/mutants/miter.tcl reads both and
+renames the copy's modules with a gate\_ prefix), with ``scan_en`` at 0
+and both designs in reset in the first cycle. Each proves its assertions
+by k-induction 4 deep with smtbmc and z3, since the installed Yices can
+pass a false property on the 64-bit sums of these cones. A task that does
+not decide within 40 minutes counts as undecided. Besides the outputs, the
+assertions hold invariants taken from the slot's schedule, each proved
+with the rest. The times below are those of one run of each task.
 
-========== ================================ ========================================== ============
+========== ================================ ========================================== ====================
 case       cone                             invariants                                 time
-========== ================================ ========================================== ============
-part_108   slot control, path state and     row 3 equal from cycle 8 of a search,      about 2 min
+========== ================================ ========================================== ====================
+part_108   slot control, path state and     row 3 equal from cycle 8 of a search,      11 min
            the 16 scorers (state_scorers)   the batch states in every cycle of a
                                             search, stage 1 from cycle 2, scores
                                             from cycle 3
-part_023   the same                         row 7's word 6 from cycle 12,              about 2.5 min
+part_023   the same                         row 7's word 6 from cycle 12,              20 min
                                             ``odd_state`` always, ``even_state`` but
                                             in cycle 4, stage 1 and scores of scorers
                                             0 to 7 but in cycles 5 and 6
-part_105   one analyser and its two         ``summary_a`` but in cycles 2 and 4, the   about 10 s a
-           scorers, a task for each of the  mutant's ``summary_a`` equal to its stage  task
-           eight (analyser_scorers)         2 from cycle 5, stage 1 but in cycles 3
+part_105   one analyser and its two         ``summary_a`` but in cycles 2 and 4, the   32 and 35 min for
+           scorers, a task for each of the  mutant's ``summary_a`` equal to its stage  analysers 0 and 1,
+           eight (analyser_scorers)         2 from cycle 5, stage 1 but in cycles 3    undecided for 2 to 7
                                             and 5
-part_109   analyser 4 and scorers 4 and 12  the chunk in cycles 2 to 4 as far as the   under 1 min
+part_109   analyser 4 and scorers 4 and 12  the chunk in cycles 2 to 4 as far as the   10 s
                                             search reads blocks, ``summary_a`` from
                                             cycle 3 of a search of three blocks,
                                             ``summary_b`` from cycle 4, stage 1 from
                                             cycle 4, scores from cycle 5
-========== ================================ ========================================== ============
+========== ================================ ========================================== ====================
 
-The task select of 23, 108 and 109 (select_commit_miter.sv) proves in 5 s
-that compare-select and the commit ignore scores and heads outside cycles
-7 to 38 of a search, with compare-select's best held equal from cycle 8.
-The slot facts that the invariants rest on, a cycle count that never
-passes 39 and no slot active in cycle 0, are asserted and proved too.
+In part_105 the induction of every task passes in 1.5 to 3 minutes, and
+what is left undecided is the base case, four cycles from reset. abc pdr,
+with traces by z3, did not decide analysers 2 to 7 within 40 minutes
+either, with 19 of the 33 properties of each proved. The case keeps the miter as
+attempt.sby, which ``make prove-mutants`` leaves out, so wce_part 105 has
+no proof. The miter is run with sby by hand, since
+``PROOF_SCRIPT=attempt.tcl`` runs the case's attempt.tcl.
+
+The task select of 23, 108 and 109 (select_commit_miter.sv) proves in 65
+to 81 s that compare-select and the commit ignore scores and heads outside
+cycles 7 to 38 of a search, with compare-select's best held equal from
+cycle 8. The slot facts that the invariants rest on, a cycle count that
+never passes 39 and no slot active in cycle 0, are asserted and proved
+too.
 
 In the mutant's copy the joins, the weighted sums and, for 109, the
 analyser's stage 2 are cut from their logic and left free, with
@@ -1451,9 +1463,9 @@ are all the inputs of the cut logic: ``rds_next``, ``peak_next`` and
 ``longest_next`` of wce_join read ``state`` and ``summary`` alone, and the
 weighted sum reads the peak, the longest run, the parity and the three
 weights. The lists are read from the RTL. No register is cut. Without the
-cuts the induction of 108 was still in its second step after 31 minutes,
-and the engine abc pdr had proved 49 of its 188 properties after about 5
-minutes and was stopped.
+cuts the induction of 108 under Yices was still in its second step after
+31 minutes, and the engine abc pdr had proved 49 of its 188 properties
+after about 5 minutes and was stopped.
 
 Each miter covers one unit's cone, with the outputs of the units around it
 as free inputs. That equal outputs of the cones give equal ports of the
@@ -1463,14 +1475,21 @@ and leaves out ``summary_phase``, ``summary_full`` and ``summary_settled``,
 which in a slot without a search can show the ``summary_a`` of a short
 search (read from the RTL, no trace run).
 
-Three bad cases (tests/cases/proof_bad) show the miters failing.
+Three bad cases (tests/cases/proof_bad) run the miters with smtbmc and z3
+on a change that reaches a port. row_load_early, row 3 loaded on row 2's
+load, fails the induction of part_108 on row 3 in cycle 8 of a search, in
+25 minutes. A bounded trace from reset of that case reached only cycle 16
+of the first slot in 5 minutes under Yices, so it rests on the failing
+induction alone. The other two are bounded checks from reset, and neither
+is seen to fail, since z3 does not reach their traces within 40 minutes.
 csel_keeps_best, a compare-select that keeps its best at the restart,
-fails with a trace from reset on ``cw_data`` and ``cw_seed`` at step 81,
-and summary_b_early, ``summary_b`` loaded with ``summary_a``, fails with
-one on ``summary_rows`` at step 45. row_load_early, row 3 loaded on row 2's
-load, fails the induction of part_108 on row 3 in cycle 8 of a search. A
-bounded trace from reset of that case reached only cycle 16 of the first
-slot in 5 minutes, so it rests on the failing induction alone.
+whose trace on ``cw_data`` and ``cw_seed`` Yices found at step 81, reached
+step 40. summary_b_early, ``summary_b`` loaded with ``summary_a``, whose
+trace on ``summary_rows`` Yices found at step 45, was still solving that
+step. Two more runs of each that checked only the last steps (from step
+76 and 40) without the check of assumptions, the second with a fresh
+solver for each step, were undecided too. ``make prove-mutants-bad``
+reports both as failed without the expected message.
 
 A proof takes the clock gate as an AND of clock and enables, the same in
 both designs, and formalff -declockgate gives each gated register its

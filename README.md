@@ -92,8 +92,11 @@ loads its next transfer, which can mix the two words in the clk copy and
 the credit load, with no fix yet; the surviving mutants, listed in
 signoff/pending, each kept with
 a proof by `make prove-mutants` that it changes no port while `scan_en`
-is 0 (wce_part 23, 105, 108 and 109 by miters in SBY on one unit's cone
-each, at commit aa68337; wce_part 1 and 4 and songea_wce 2, 98 and 102 by Yosys equivalence,
+is 0 (wce_part 23, 108 and 109 by miters in SBY with z3 on one unit's
+cone each, though z3 does not bring the bad cases csel_keeps_best and
+summary_b_early to their failing step within 40 minutes, and wce_part 105,
+whose miter is undecided, without a proof; wce_part 1 and 4 and
+songea_wce 2, 98 and 102 by Yosys equivalence,
 98 with `bist_en` held at 0), except songea_wce 20 of the draw on the
 repaired RTL, whose `fresh` term in the start check never acts and has
 no proof); the tree stage's branches to the four SRAMs, fed over wires of about
@@ -168,7 +171,7 @@ script or its settings changes.
 ## Tools
 
 The flow needs Yosys (with read_slang), OpenROAD, OpenSTA, Verilator,
-Icarus Verilog, KLayout, SBY with Yices (`make prove-mutants`), Python 3
+Icarus Verilog, KLayout, SBY with z3 (`make prove-mutants`), Python 3
 and the ORFS ASAP7 platform in
 `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command,
 configured in signoff/wce_part.toml, signoff/songea_wce.toml and
