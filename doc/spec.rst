@@ -986,8 +986,8 @@ and the last flag of its block i
 empty, and high whenever it is empty
 ``part_idle`` low in every cycle of a search and in   Commit
 the cycle before one starts
-``trk_room`` low from the second clk edge after      Clocks and resets,
-``ring_rst_n`` falls until edge 4 or 5 after it      ``ring_rst_n``
+``trk_room`` low from the second clk edge after       Clocks and resets,
+``ring_rst_n`` falls until edge 4 or 5 after it       ``ring_rst_n``
 rises
 ===================================================== ==========================
 

@@ -90,16 +90,16 @@ so the top is not signed off at this commit; review row F37, a standing
 configuration request taken at edge 6 after a core reset while the ring
 loads its next transfer, which can mix the two words in the clk copy and
 the credit load, with no fix yet; the surviving mutants, listed in
-signoff/pending, each kept with
-a proof by `make prove-mutants` that it changes no port while `scan_en`
-is 0 (wce_part 23, 108 and 109 by miters in SBY with z3 on one unit's
-cone each, though z3 does not bring the bad cases csel_keeps_best and
-summary_b_early to their failing step within 40 minutes, and wce_part 105,
-whose miter is undecided, without a proof; wce_part 1 and 4 and
-songea_wce 2, 98 and 102 by Yosys equivalence,
-98 with `bist_en` held at 0), except songea_wce 20 of the draw on the
-repaired RTL, whose `fresh` term in the start check never acts and has
-no proof); the tree stage's branches to the four SRAMs, fed over wires of about
+signoff/pending, each kept with a proof by `make prove-mutants` that it
+changes no port while `scan_en` is 0 (wce_part 23, 108 and 109 by miters
+in SBY with z3 on one unit's cone each, and wce_part 1 and 4 and
+songea_wce 2, 98 and 102 by Yosys equivalence, 98 with `bist_en` held at
+0), but wce_part 105, whose miter is undecided on z3 within 40 minutes,
+and songea_wce 20 of the draw on the repaired RTL, whose `fresh` term in
+the start check never acts, which have no proof; the bad cases
+csel_keeps_best and summary_b_early, which z3 does not bring to their
+failing step within 40 minutes, so `make prove-mutants-bad` fails on
+them; the tree stage's branches to the four SRAMs, fed over wires of about
 120 um because the stage sorts distances as strings, whose delay made
 the routed repair necessary (review row F29: run 027's trial of a fix
 met routed hold without the repair but was not landed); the router's
