@@ -620,6 +620,12 @@ Power and resets
        takes the ring's values with the first transfer after the reset. A
        start carried by that transfer is refused, since the configuration
        is still invalid when it arrives.
+   * - ring reset as a core reset ends
+     - A request that stood through the core reset can be taken with the
+       ring's reset values, if the ring node loads them before the clk side
+       sees ``ring_rst_n`` asserted. No start is taken from those values, so
+       MBIST_STATUS keeps the value that the core reset left. The ring's
+       update after its reset follows as for a ring reset alone.
    * - reset of either domain during a status transfer
      - The status registers read as given under Status copies until the
        first status transfer after the reset.

@@ -1071,6 +1071,21 @@ step that expects REFUSED runs again after a CTRL write, so that the request
 toggle stands at 0 in one and at 1 in the other. A lost start between
 edges 3 and 4 would pass, since both results are allowed there.
 
+The run ends with a ring reset at the end of a core reset of 8 cycles, in
+eight steps. Step k drops ``ring_rst_n`` between clk edges k and k + 1 after
+``rst_n`` rises (k = 2 to 9), and a ring_clk edge follows the fall before
+edge k + 1, so that the ring node loads its reset word while a request can
+still stand at the clk side. Each step is prepared with a ring reset alone,
+a start written while the partitions are off, which must read REFUSED, and
+a CTRL write. The request toggle is not visible at the ports, and the steps
+count on the ring reset alone sending exactly one update, so that the toggle
+stands at 1 through the core reset and the start reference is 1. After both
+resets ``in_ready`` must be high within the same bound, counted from the
+rise of ``ring_rst_n``, and MBIST_STATUS must then read 0x00, since no
+start was written after the refused one. The bench checks that each step
+met its edges. With the case top_020 of check-mutants, whose start check
+ignores the word's fresh bit, step 5 reads 0x08.
+
 Start after a ring reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -2111,6 +2111,124 @@ module wce_tb;
     if (counts[0] == 0 || counts[2] == 0) fail("the starts near a core reset missed one of the outcomes");
   endtask
 
+  // a ring reset that falls between edges step and step + 1 after rst_n rises, with a ring_clk edge before
+  // edge step + 1, while a request stands through the core reset. The node loads its reset word at that ring
+  // edge, and the clk side can still take it at edge 6. The request toggle is not visible at the ports, so it
+  // is set to 1 by three transfers after a ring reset alone: its update, a start refused with the partitions
+  // off and a CTRL write
+  task automatic ring_reset_point(input int step);
+    int      waited;
+    int      turns;
+    int      count;
+    realtime ring_at;
+    realtime clk_at;
+    realtime edge_after;
+    realtime lead;
+    realtime fall_at;
+    realtime rise_at;
+    realtime ring_fall_at;
+    realtime ring_rise_at;
+    realtime ring_edge_at;
+    realtime limit;
+    realtime edge_time [$];
+    logic [7:0] status;
+    bit      watching;
+    string   what;
+    what = $sformatf("ring reset between edges %0d and %0d after rst_n rose, with a start settled before", step,
+                     step + 1);
+    limit = RING_PERIOD * 6.0 + period_ns * 4.0;
+
+    // earlier start
+    power_down(400, waited);
+    ring_reset(4, 1'b1);
+    wait (ring_live);
+    ring_wait(3);
+    ring_write(MBIST_CTRL, 8'h01);
+    ring_wait(4);
+    ring_write(CTRL, ring_register[CTRL]);
+    ring_expect(MBIST_STATUS, REFUSED, RUNNING | REFUSED, $sformatf("%s, start with the partitions off", what));
+    power_up($sformatf("%s, power-up before it", what));
+
+    // a ring edge with room for the core reset before it and no clk edge within 50 ps of it
+    @(posedge ring_clk);
+    ring_at = $realtime;
+    @(posedge clk);
+    clk_at = $realtime;
+    turns = 1;
+    do begin
+      ring_at += RING_PERIOD;
+      edge_after = clk_at + period_ns * real'(int'($floor((ring_at - clk_at) / period_ns)) + 1);
+      turns++;
+      if (turns > 40) abort($sformatf("%s: no ring_clk edge clear of the clk edges", what));
+    end while (ring_at - clk_at < period_ns * real'(step + 10) + 1.0 || edge_after - ring_at < 0.05
+               || period_ns - (edge_after - ring_at) < 0.05);
+    lead = ring_at - (edge_after - period_ns);
+    rise_at = edge_after - period_ns * (real'(step) + 0.1 + 0.8 * random_fraction());
+    fall_at = rise_at - period_ns * 8.0;
+    ring_fall_at = ring_at - lead * (0.1 + 0.8 * random_fraction());
+
+    watching = 1'b1;
+    ring_edge_at = -1.0;
+    fork
+      while (watching) begin
+        @(posedge clk);
+        if ($realtime > rise_at) edge_time.push_back($realtime);
+      end
+      begin
+        wait (ring_rst_n === 1'b0);
+        @(posedge ring_clk);
+        ring_edge_at = $realtime;
+      end
+      begin
+        #(fall_at - $realtime);
+        rst_n = 1'b0;
+        clear_model();
+        #(rise_at - $realtime);
+        rst_n = 1'b1;
+        credit_limit = 8;
+        #(ring_fall_at - $realtime);
+        ring_rst_n = 1'b0;
+        ring_defaults();
+        #(RING_PERIOD * 4.0);
+        ring_rst_n = 1'b1;
+        ring_rise_at = $realtime;
+        weights_from_ring();
+        while (in_ready !== 1'b1 && $realtime - ring_rise_at <= limit) @(posedge clk);
+        if (in_ready !== 1'b1) begin
+          fail($sformatf("%s: in_ready still low %0.1f ns after ring_rst_n rose, expected high within %0.1f ns", what,
+                         $realtime - ring_rise_at, limit));
+          wait_ready(4000, what);
+        end
+        watching = 1'b0;
+      end
+    join
+
+    // the step must have met its own timing
+    count = 0;
+    foreach (edge_time[i]) begin
+      if (edge_time[i] < ring_fall_at) count++;
+    end
+    if (count != step || edge_time.size() <= step || ring_edge_at <= ring_fall_at || ring_edge_at >= edge_time[step]) begin
+      fail($sformatf("%s: the step missed its timing, with the ring reset after edge %0d and a ring_clk edge at %0.3f ns",
+                     what, count, ring_edge_at));
+    end
+
+    // no start since the one refused before the resets
+    ring_wait(6);
+    ring_read(MBIST_STATUS, status);
+    if (status !== 8'h00) fail($sformatf("%s: MBIST_STATUS reads %02h, expected 00", what, status));
+    if (in_ready !== 1'b1) fail($sformatf("%s: in_ready low at the read of MBIST_STATUS, expected high", what));
+  endtask
+
+  task automatic ring_reset_sweep();
+    beat_mode = BEAT_OFF;
+    bist_start_cycle = -1;
+    wait_ready(4000, "before the ring resets near a core reset");
+    for (int step = 2; step < 10; step++) begin
+      ring_reset_point(step);
+    end
+  endtask
+
   task automatic run_resets();
     power_on(1'b1);
 
@@ -2231,6 +2349,7 @@ module wce_tb;
     wait_drained(8000, "traffic after the credit check");
 
     reset_start_sweep();
+    ring_reset_sweep();
   endtask
 
   // each reset at each cycle of a configuration transfer
