@@ -94,9 +94,7 @@ def main():
         if TOP not in modules:
             report("FAIL", "inputs", f"{args.top} holds no module {TOP}")
             return finish(0)
-        for cell in modules[TOP].instances:
-            if cell.master not in library and not cell.pins:
-                library[cell.master] = netlist.Module(cell.master)
+        netlist.add_pinless(library, modules[TOP])
         graph = netlist.Graph(modules[TOP], library)
     except (netlist.NetlistError, KeyError, OSError) as error:
         report("FAIL", "inputs", str(error))

@@ -345,6 +345,14 @@ def read(paths, ports_only=False):
     return modules
 
 
+def add_pinless(library, module):
+    """Masters of cells without connections (fill, decap, taps), as empty
+    modules, so that a final netlist reads like a synthesized one."""
+    for cell in module.instances:
+        if cell.master not in library and not cell.pins:
+            library[cell.master] = Module(cell.master)
+
+
 class Graph:
     """Drivers and loads of every bit of one module, with the pin directions
     of its masters taken from the modules in the library."""

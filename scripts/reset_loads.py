@@ -66,6 +66,7 @@ def main():
         if TOP not in modules:
             report("FAIL", "inputs", f"{args.top} holds no module {TOP}")
             return finish()
+        netlist.add_pinless(library, modules[TOP])
         graph = netlist.Graph(modules[TOP], library)
         if args.register not in graph.instances:
             report("FAIL", "inputs", f"no instance {args.register}")
