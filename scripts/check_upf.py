@@ -7,7 +7,7 @@ import tkinter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
-from clamp_structure import PART, TOP, cone, pins_of, value  # noqa: E402
+from clamp_structure import PART, TOP, cone, value  # noqa: E402
 
 # commands read, with their count of names, their options and the words each
 # takes, and their flags; any other option fails the check
@@ -397,9 +397,7 @@ def main():
         if TOP not in modules:
             report("FAIL", "inputs", f"{args.top} holds no module {TOP}")
             return finish()
-        for cell in modules[TOP].instances:
-            if cell.master not in library and not cell.pins:
-                library[cell.master] = netlist.Module(cell.master)
+        netlist.add_pinless(library, modules[TOP])
         graph = netlist.Graph(modules[TOP], library)
         pins, nets = read_supplies(args.def_file)
     except (netlist.NetlistError, KeyError, OSError) as error:
@@ -570,8 +568,8 @@ def main():
             if gate.master not in logic:
                 report("FAIL", "isolation", f"{named} is a {gate.master}, which has no combinational model")
                 continue
-            enables = [gate.net[pin] for pin in pins_of(library, gate, "input") if gate.net[pin] != net]
-            output = pins_of(library, gate, "output")
+            enables = [gate.net[pin] for pin in netlist.pins_of(library, gate, "input") if gate.net[pin] != net]
+            output = netlist.pins_of(library, gate, "output")
             if len(enables) != 1 or len(output) != 1:
                 report("FAIL", "isolation", f"{named} has {len(enables)} inputs besides {name}")
                 continue
