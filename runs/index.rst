@@ -94,6 +94,10 @@ run    level        stage reached            WNS (ps)  TNS (ns)   hold   overflo
 030    songea_wce   repaired RTL, to global  +11.8 (11) n/a       +15.4  0         n/a   119,552 (die)
                     route; detailed route
                     stopped out of memory
+031    wce_part     sign-off again at        +8.8 (7)  0          +15.2  0         0     19,672 (die)
+                    commit 695c197
+031    songea_wce   repaired RTL routed and  +25.8 (7) 0          +10.3  0         0     119,552 (die)
+                    signed off
 ====== ============ ======================== ========= ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.

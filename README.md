@@ -7,25 +7,21 @@ search, and sends the codewords to the write driver as 32 byte lanes. It is
 built in ASAP7 for an 850 MHz core clock, as an always-on top `songea_wce`
 and four copies of the partition `wce_part` on a switched rail.
 
-![routed top](runs/images/026_songea_wce_route.png)
+![routed top](runs/images/031_songea_wce_route.png)
 
-The picture is the routed top of run 026: signal and clock wires in the
+The picture is the routed top of run 031: signal and clock wires in the
 strip and the channels below and between the four partitions, with the
 supply grid and fill hidden.
 
-**Status: the top's RTL has changed since release 1.0 and its new layout
-is not yet signed off; release 1.1 is open.** Release 1.0 was signed off at
-commit b91eec9 on run 026's databases (SIGNOFF PASS for `wce_part` and
-`songea_wce`, every own check passing). The top's RTL now carries two
-repairs of the configuration transfer between ring_clk and clk (review
-rows F35 and F36): an MBIST start near a core reset is refused instead of
-running after the reset or being lost, and the clk copy of `ring_rst_n`
-reaches every flop through one register. The partition's RTL is
-unchanged; rebuilt from an empty folder in run 030, it repeats run 025's
-figures and passed sign-off again at commit 36477cb's sources. The top's
-new layout from the repaired RTL has reached global route (run 030), so
-the top figures below are those of release 1.0's layout, whose RTL lacks
-the repairs. Release 1.1 adds ECO 1 (lane credit overflow, LANE_STATUS at 0x0D) as a script on the top's final
+**Status: release 1.0 with the repairs of review rows F35 and F36 is
+signed off; ECO 1 (release 1.1) is open.** Both levels passed sign-off in
+run 031 on the sources of commit 695c197: SIGNOFF PASS for `wce_part` and
+for `songea_wce`, routed from the repaired RTL, with every own check
+passing on the final netlists. The repairs make an MBIST start near a core
+reset refused instead of running after the reset or being lost, and take
+the clk copy of `ring_rst_n` to every flop through one register. Release
+1.0 itself was signed off at commit b91eec9 on run 026's databases. ECO 1
+(lane credit overflow, LANE_STATUS at 0x0D) is a script on the top's final
 database. Its patches apply to the repaired RTL and pass the bench, its
 cones are found by proof and were placed with no released cell moved in
 trials to global route (run 029), but the copied cones missed setup and
@@ -36,34 +32,34 @@ the runs is in runs/index.rst.
 
 ## Targets and results
 
-Figures come from the closing make at commit b91eec9 on run 026's databases ("run 026") unless another run is named; the partition's stages are those of run 025, which run 030 repeats. The top's figures are of release 1.0's layout, built before the repairs of review rows F35 and F36.
+Figures come from run 031 (sign-off of both levels on the sources of commit 695c197, the top routed from the repaired RTL) unless another run is named. The partition's stages are those of run 030, which repeats run 025.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +8.8 ps; top +16.1 ps | run 026 sign-off |
-| hold at FF and SS | >= 0 | partition +15.2 ps; top +9.8 ps at FF | run 026 sign-off |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +8.8 ps; top +25.8 ps | run 031 sign-off |
+| hold at FF and SS | >= 0 | partition +15.2 ps; top +10.3 ps | run 031 sign-off |
 | throughput, 32 tracks | >= 5,400 Mb/s | 5,442.2 Mb/s | bench, workload run |
 | track interval | <= 320 cycles | 320 cycles | bench, workload run |
-| bench runs | all pass, at most 12 runs | partition 15 of 15, top 16 of 16 in 12 runs; gatesim 24 of 24 at each level | run 026 sign-off |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | run 026 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%; top 96.7% and 90%, and 93.3% and 90% on the repaired RTL (survivors and their proofs in signoff/pending) | run 026 sign-off; run 030 for the repaired RTL |
+| bench runs | all pass, at most 12 runs | partition 15 of 15, top 16 of 16 in 12 runs; gatesim 24 of 24 at each level | run 031 sign-off |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | run 031 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%; top 96.7% and 90% (survivors and their proofs in signoff/pending) | run 031 sign-off |
 | cells (estimates) | about 25,000 a partition, 12,000 top | partition 52,268 synthesized; top 16,158 synthesized, 28,218 placed; 208,724 at all levels | run 025 |
-| die outline | 5:1, at most 121,200 um2 | 773.150 x 154.630 um, 5.000:1, 119,552 um2 | run 026 sign-off (goals) |
+| die outline | 5:1, at most 121,200 um2 | 773.150 x 154.630 um, 5.000:1, 119,552 um2 | run 031 sign-off (goals) |
 | partition utilization | 54% within half a point | 53.58% routed | run 026 (the partition of runs 022 to 025) |
 | channels | <= 12 um | 10.044 um | run 022 |
 | SLVT share | <= 25% | 9.16% of 306,730 cells (partition counted four times) | run 026 |
 | scan chains | <= 800 flops | partition 10 x 657; top 7 x 733 on clk, 1 x 121 on ring_clk | run 019 |
-| scan shift | every chain shifts | all 48 chains shift on the final netlists | run 026 |
-| static IR drop, both levels | 3% at 1.25 x workload power | VDD_SW 0.637%, VDD_AO 0.927%, VSS 1.591% (top and partition shares within 2.25% and 0.75%) | run 026 |
-| slew, capacitance, fanout | library limits | pass at both levels | run 026 sign-off |
-| DRC, LVS | clean | both levels pass sign-off's DRC and LVS | run 026 sign-off |
-| clock skew at port registers | 5% of the period (58.8 ps) | partition 19.9 ps; top 52.9 ps | run 026 sign-off |
-| clock pin slew at TT | 60 ps | partition 46.9 ps; top 38.2 ps | run 026 sign-off |
-| four-state simulations | no unknown after reset or past a clamp | pass, on the RTL | run 026 |
-| clamp structure, UPF | every partition output clamped | pass on the final top netlist | run 026 |
-| flat timing | agrees with sign-off | pass in all six sessions: setup +8.8 ps at SS, hold +7.2 ps at FF | run 026 |
+| scan shift | every chain shifts | all 48 chains shift on the final netlists | run 031 |
+| static IR drop, both levels | 3% at 1.25 x workload power | VDD_SW 0.637%, VDD_AO 0.943%, VSS 1.533% (top and partition shares within 2.25% and 0.75%) | run 031 |
+| slew, capacitance, fanout | library limits | pass at both levels | run 031 sign-off |
+| DRC, LVS | clean | both levels pass sign-off's DRC and LVS | run 031 sign-off |
+| clock skew at port registers | 5% of the period (58.8 ps) | partition 19.9 ps; top 53.5 ps | run 031 sign-off |
+| clock pin slew at TT | 60 ps | partition 46.9 ps; top 32.3 ps | run 031 sign-off |
+| four-state simulations | no unknown after reset or past a clamp | pass, on the RTL | run 031 |
+| clamp structure, UPF | every partition output clamped | pass on the final top netlist | run 031 |
+| flat timing | agrees with sign-off | pass in all six sessions: setup +8.8 ps at SS, hold +10.3 ps at FF | run 031 |
 
-The top's power reads 128.1 mW at workload (runs 024 to 026): each partition counts
+The top's power reads 127.8 mW at workload (run 031): each partition counts
 with the 25.14 mW of its own run and each SRAM with 3 mW above its Liberty
 power, so the top's own cells take 5.8 mW. Figures that rest on the SRAM's
 typical-only view are estimates.
@@ -79,14 +75,11 @@ branch coverage; constraints for every mode; the flow of both levels
 from synthesis to GDS and timing views, with a repair stage on the routed
 top, a Vt swap stage that also swaps for slew and for hold, and a port
 skew stage at the top; the top's planned clock tree; sign-off of both
-levels (runs 024 and 025); the UPF and its check; the hand-off views
+levels (run 031, and release 1.0 in run 026); the UPF and its check; the hand-off views
 (`make handoff`); the project's own checks, each with a run on a bad
 input.
 
-Open: the top's layout from the repaired RTL and its sign-off (run 030:
-global route with setup +11.8 ps and hold +15.4 ps, no overflow; its
-detailed route was stopped out of memory beside CI and other runs),
-so the top is not signed off at this commit; review row F37, a standing
+Open: review row F37, a standing
 configuration request taken at edge 6 after a core reset while the ring
 loads its next transfer, which can mix the two words in the clk copy and
 the credit load, with no fix yet; the surviving mutants, listed in
