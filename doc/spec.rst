@@ -1302,13 +1302,13 @@ songea_wce 13  stage 1 of the configuration    top bench, run     caught, since 
                                                                   but no longer in run 024, after
                                                                   the fix of review row F27 and the
                                                                   twelve-run bench
-songea_wce 20  ``fresh`` stuck at 0 in the     none (reasoning    left: no port changes, since the
-               start term of ``wce_cfg``       only)              ring sends a fresh transfer's
-                                                                  toggle as 0 and every fresh
-                                                                  transfer follows a ring reset,
-                                                                  which clears the start reference
-                                                                  to 0, so the term never acts.
-                                                                  Not proved (signoff/pending)
+songea_wce 20  ``fresh`` stuck at 0 in the     top bench, run     caught, since a ring reset
+               start term of ``wce_cfg``       resets             between edges 5 and 6 after a
+                                                                  core reset then starts a test
+                                                                  from the ring's reset word, which
+                                                                  is refused, and MBIST_STATUS
+                                                                  reads 0x08 where the RTL reads
+                                                                  0x00 (case top_020)
 songea_wce 95  ring's ``fresh`` cleared in     top bench, run     caught, with the start carried
                every cycle after its reset     ring               by the ring's first update, so
                                                                   ``in_ready`` never rises before

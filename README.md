@@ -88,8 +88,7 @@ changes no port while `scan_en` is 0 (wce_part 23, 108 and 109 by miters
 in SBY with z3 on one unit's cone each, and wce_part 1 and 4 and
 songea_wce 2, 98 and 102 by Yosys equivalence, 98 with `bist_en` held at
 0), but wce_part 105, whose miter is undecided on z3 within 40 minutes,
-and songea_wce 20 of the draw on the repaired RTL, whose `fresh` term in
-the start check never acts, which have no proof; the bad cases
+which has no proof; the bad cases
 csel_keeps_best and summary_b_early, which z3 does not bring to their
 failing step within 40 minutes, so `make prove-mutants-bad` fails on
 them; the tree stage's branches to the four SRAMs, fed over wires of about
