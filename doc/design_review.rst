@@ -611,9 +611,8 @@ power-down simulation.
        which the first update after a core reset is applied. The start
        reference moves at the edge at which the MBIST controller checks the
        start, under the same reset, and a start that waits for its check
-       counts as seen, since a request that stood through the reset and the
-       ring's next transfer can be taken at consecutive edges with the same
-       toggle. The acknowledge, the copy and the
+       counts as seen, so that one toggle never starts twice. The
+       acknowledge, the copy and the
        credit load that the first edge of a reset can take are reset at
        the next edge, and the ring's update after the reset brings the
        configuration again.
@@ -642,18 +641,31 @@ power-down simulation.
        Zero-delay simulation cannot show the split itself.
    * - F37
      - low
-     - A request that stood when a core reset ended is taken at edge 6,
-       while the ring, whose synchronised acknowledge has not yet seen the
-       reset, can load its held copy for its next transfer at any ring_clk
-       edge. If that edge falls within a flop's setup and hold window of
-       edge 6, the clk copy and the credit load can take a mix of the two
-       words. The ring's toggle then brings the new word a cycle later, but
-       the lane counts keep what was loaded until the next core reset.
-     - None yet. Taking a standing request only once the ring's view of
-       the acknowledge has followed the reset would close it. The case needs the
-       ring's transfer to begin within about 50 ps of edge 6 after a core
-       reset that ends with the toggle at 1.
-     - open; not reachable in zero-delay simulation
+     - A request that stood when a core reset ended was taken at edge 6,
+       while the ring, whose synchronised acknowledge had not yet seen the
+       reset, could load its held copy for its next transfer at any ring_clk
+       edge. If that edge fell within a flop's setup and hold window of
+       edge 6, the clk copy and the credit load could take a mix of the two
+       words, and the lane counts kept the mixed LANE_CREDIT until the next
+       core reset. A ring reset in the cycle before edge 6 did the same with
+       the ring's reset word.
+     - The clk side never takes a request that stands when a core reset
+       ends. At edges 4 to 6 after ``rst_n`` rises the acknowledge follows
+       the synchronised request, except while the clk copy of
+       ``ring_rst_n`` is asserted, and only a later toggle is a transfer, so
+       every word taken is one that the ring holds until it sees the
+       acknowledge. The first update after a core reset is the one that the
+       ring sends when it sees the copy invalid, and the count is loaded at
+       least three ring_clk cycles after edge 2 of the reset. The status
+       transfer needs no change, since the clk side sees a ring reset of the
+       status acknowledge within two clk cycles, long before the ring can
+       take a standing status request.
+     - bench run credits (every lane sends exactly LANE_CREDIT bytes after
+       each core reset, with credits returned at edges 1 to 12 lost
+       whatever the request toggle; the RTL without the change sends 9 in
+       the rounds that end with the toggle at 1). Zero-delay simulation
+       cannot show a mixed word, so the handshake argument above is the
+       evidence for the window itself.
    * - E1
      - medium
      - Before the credit load after a core reset, a lane's count takes

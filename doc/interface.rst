@@ -144,17 +144,22 @@ asserted, and ``out_data`` is undefined after a core reset until the lane's
 first byte. The write driver must reset its lane buffers and its credit
 state with ``rst_n``.
 
-After a core reset alone, with the ring node out of reset, the request
-toggle can stand at 1 while the reset has cleared the acknowledge, and the
-clk domain then takes the held configuration again without a new transfer.
-The core reset synchroniser releases the clk logic at edge 3 after
-``rst_n`` rises, and both stages of the request synchroniser are held in
-reset until then. An update is therefore taken at edge 6 at the earliest,
-and a request that stands when the reset ends is taken exactly there, with
-the count loaded at edge 7. Credits sampled at edge 7 or before are always
-lost. With the toggle at 0, the first update is the one that the ring sends
-when it sees the copy invalid, some ring_clk cycles later, and a second
-follows when its acknowledge returns, which leaves the toggle at 0.
+After a core reset the clk domain never takes a request toggle that stands
+when the reset ends, whatever its value. The core reset synchroniser
+releases the clk logic at edge 3 after ``rst_n`` rises, and both stages of
+the request synchroniser are held in reset until then. At edges 4 to 6 the
+acknowledge takes the synchronised toggle without a transfer, except at an
+edge where the register after the clk synchroniser of ``ring_rst_n`` is
+asserted. From edge 7 on a change of the toggle is a transfer. The first
+update after a core reset is therefore one that the ring begins when it
+sees the copy invalid, some ring_clk cycles after the reset, and a second
+can follow when its acknowledge returns. An update is taken at edge 7 at
+the earliest and the count loaded at edge 8, so credits sampled at edge 8
+or before are always lost. The copy is marked invalid at edge 2 after
+``rst_n`` falls. Unless a register write is waiting for its transfer, the
+ring begins the update at the fourth ring_clk edge after that or later, so
+the count is loaded at least three ring_clk cycles after edge 2 of the core
+reset.
 
 Power interface
 ~~~~~~~~~~~~~~~
@@ -621,11 +626,10 @@ Power and resets
        start carried by that transfer is refused, since the configuration
        is still invalid when it arrives.
    * - ring reset as a core reset ends
-     - A request that stood through the core reset can be taken with the
-       ring's reset values, if the ring node loads them before the clk side
-       sees ``ring_rst_n`` asserted. No start is taken from those values, so
-       MBIST_STATUS keeps the value that the core reset left. The ring's
-       update after its reset follows as for a ring reset alone.
+     - The clk copy takes the ring's reset values when the register after
+       the clk synchroniser of ``ring_rst_n`` is released, or with the
+       ring's update after its reset. No start is taken from those values,
+       so MBIST_STATUS keeps the value that the core reset left.
    * - reset of either domain during a status transfer
      - The status registers read as given under Status copies until the
        first status transfer after the reset.

@@ -396,6 +396,15 @@ The clk domain marks its copy invalid at reset, and the ring sends an update
 whenever it sees the copy invalid. A core reset alone is therefore followed
 by up to two updates, since the ring still sees the copy invalid while the
 first is in transfer and sends another when its acknowledge returns. The
+clk side never takes a request that stands when the core reset ends, since
+the ring has not yet seen the reset of the acknowledge and can load its
+next word at any ring_clk edge. Until the request synchroniser has settled,
+three edges after the clk logic leaves reset, the acknowledge follows the
+synchronised request without a transfer, and only a later toggle is taken.
+It does not follow while the clk copy of ``ring_rst_n`` is asserted, since
+the ring's request falls to 0 in its reset. The ring changes its word only
+when its request equals its view of the acknowledge, so the clk side takes
+only a word that the ring holds stable. The
 ring also sends an update when its own reset ends, which gives the clk
 domain the ring's reset values and never carries a start. A start written
 before that update begins is carried by the next transfer. New weights
@@ -407,16 +416,13 @@ and only the ring reset clears that reference. The reference moves at the
 edge at which the controller checks the start, under the same reset, so a
 start taken at the first clk edge of a core reset, which the reset then
 drops, is carried again by the next update. A start that waits for its check
-counts as seen, since a request that stood at the end of a core reset and
-the ring's next transfer can be taken at consecutive edges with the same
-toggle. A core reset leaves the reference, so a start carried by the first
+counts as seen. A core reset leaves the reference, so a start carried by the first
 update after a core reset is seen and refused, since the check counts the
 configuration as invalid in the cycle in which that update is applied. An
 unchanged toggle starts nothing. No update, and so no start, is taken while
-the clk copy of ``ring_rst_n`` is asserted. A request that the ring raised
-just before its reset can still stand at the clk synchroniser when a shorter
-core reset ends, and would otherwise bring the old configuration over while
-the ring node is in reset.
+the clk copy of ``ring_rst_n`` is asserted, since a request that the ring
+raised just before its reset would otherwise bring the old configuration
+over while the ring node is in reset.
 
 
 Clocks and resets
@@ -1074,17 +1080,23 @@ edges 3 and 4 would pass, since both results are allowed there.
 The run ends with a ring reset at the end of a core reset of 8 cycles, in
 eight steps. Step k drops ``ring_rst_n`` between clk edges k and k + 1 after
 ``rst_n`` rises (k = 2 to 9), and a ring_clk edge follows the fall before
-edge k + 1, so that the ring node loads its reset word while a request can
-still stand at the clk side. Each step is prepared with a ring reset alone,
-a start written while the partitions are off, which must read REFUSED, and
-a CTRL write. The request toggle is not visible at the ports, and the steps
-count on the ring reset alone sending exactly one update, so that the toggle
-stands at 1 through the core reset and the start reference is 1. After both
-resets ``in_ready`` must be high within the same bound, counted from the
-rise of ``ring_rst_n``, and MBIST_STATUS must then read 0x00, since no
-start was written after the refused one. The bench checks that each step
-met its edges. With the case top_020 of check-mutants, whose start check
-ignores the word's fresh bit, step 5 reads 0x08.
+edge k + 1, so that the ring node loads its reset word and drops its request
+toggle while the clk side still counts the ring node out of reset. Each step
+is prepared with a ring reset alone, a start written while the partitions
+are off, which must read REFUSED, and a CTRL write. The request toggle is
+not visible at the ports, and the steps count on the ring reset alone
+sending exactly one update, so that the toggle stands at 1 through the core
+reset and the start reference is 1. In steps 2 to 4 the clk copy of
+``ring_rst_n`` is asserted at edge 6, so the acknowledge never follows the
+toggle and the clk side takes only the ring's update after its reset. In
+steps 5 to 9 the acknowledge follows the toggle to 1, and the clk side also
+takes the ring's reset word when its copy of ``ring_rst_n`` is released.
+After both resets ``in_ready`` must be high within the same bound, counted
+from the rise of ``ring_rst_n``, and MBIST_STATUS must then read 0x00,
+since no start was written after the refused one. The bench checks that
+each step met its edges. The case top_020 of check-mutants, whose start
+check ignores the word's fresh bit, reads 0x00 at every step (Mutant
+survivors).
 
 Start after a ring reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1114,19 +1126,23 @@ Credits after a core reset
 The credits run requires the lanes to take LANE_CREDIT at the load after a
 core reset and never from a later write or a ring reset, and it returns
 credits late. It ends with four rounds, each a write of LANE_CREDIT as 4
-followed by a core reset alone. Every ``out_credit`` bit is high at edges 1
-to 12 after ``rst_n`` rises, and the write driver then holds its credits
-while every track has 32 bytes to send. A configuration that stands through
-the reset is taken at edge 6 and the counts are loaded at edge 7 (Write
-driver interface), so only the credits of edges 8 to 12 can count. Each lane
-may send at least 4 and at most 9 bytes, and all lanes the same number. The
-request toggle's value at the reset is not visible at the ports, but each
-write moves it, and at least one round must give 9 bytes on every lane, or
-the run fails as inconclusive. The edges are counted from the first clk edge
-after ``rst_n`` rises, and each round also requires the clamps to open at
-edge 22. With seed 1 the rounds give 9, 4, 9 and 4 bytes on the RTL. With
-the case top_013 of check-mutants they give 10, 4, 10 and 4, and the run
-fails on the limit of 9 bytes and as inconclusive.
+followed by a core reset alone of 8 cycles. Every ``out_credit`` bit is
+high at edges 1 to 12 after ``rst_n`` rises and again at the last clk edge
+before 60 ns after edge 2 of the reset, and the write driver then holds its
+credits while every track has 32 bytes to send. Whatever the request toggle
+stood at, the count is loaded at least three ring_clk cycles after edge 2
+of the reset (Write driver interface), so every one of these credits is
+lost and each lane must send exactly 4 bytes. A fifth byte shows a load
+within 60 ns of edge 2, and more show a load by edge 12. The edges are
+counted from the first clk edge after ``rst_n`` rises, and each round also
+requires the clamps to open at edge 22.
+
+With seed 1 every round gives 4 bytes on the RTL, with the late credit at
+edge 45. A clk side that takes the request standing at the end of the reset
+and loads the counts at edge 7 gives 10, 4, 10 and 4 bytes, so the rounds
+end the reset with the toggle at both values, and the run fails on them.
+The rounds begin at nearly the same ring_clk phase, and the counts were
+loaded at edge 63 in each of them, so a load at any edge from 45 on passes.
 
 Credit overflow (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1156,11 +1172,11 @@ After its own cases the credits run loads LANE_CREDIT as 15 and adds these:
   lane must send exactly 15 bytes, and CREDIT_ERR must read 1 through the
   traffic and 0 after the next core reset.
 - Every ``out_credit`` bit is high at edges 1 to 21 after a core reset
-  alone, with LANE_CREDIT 1 (review row E1). A load at edge 7 must leave 15
-  bytes a lane and no error. A load after edge 21 follows at least 18 credits
-  from the release of the clk logic at edge 3, so it must leave 1 byte a lane
-  with CREDIT_ERR set. One or two writes before each round move the request
-  toggle, and the run fails as inconclusive unless both loads are seen.
+  alone, with LANE_CREDIT 1 (review row E1), in four rounds. Whatever the
+  request toggle stood at, the load comes after edge 21 and so follows at
+  least 18 credits from the release of the clk logic at edge 3. Each round
+  must leave 1 byte a lane with CREDIT_ERR set. One or two writes before
+  each round move the toggle.
 
 The ring run reads LANE_STATUS as 0x00 at reset and after a write, and 0x1D
 takes its place among the unmapped addresses. An idle lane then takes ten
@@ -1169,16 +1185,20 @@ set. After each, eight reads from the first packet on must give 0x00 and
 then 0x01, with no return to 0x00. The eight addresses one bit away from
 0x0D must read their own values while CREDIT_ERR is set.
 
-With seed 1 the first read after each ring reset gives 0x00, and the rounds
-of row E1 give 1, 1 and 15 bytes a lane. On the 1.0 RTL the credits run
-fails when a lane that dropped a credit stops with 0 bytes sent, and the
-ring run fails on reads of 0x00 after the drop.
+With seed 1 the first read after each ring reset gives 0x00, and every
+round of row E1 gives 1 byte a lane and LANE_STATUS 0x01. A clk side that
+takes the request standing at the end of a core reset gives 1, 1, 15 and 15
+bytes, with 0x00 after the rounds of 15 bytes, and the credits run fails on
+them. On the 1.0 RTL the credits run fails when a lane that dropped a
+credit stops with 0 bytes sent, and the ring run fails on reads of 0x00
+after the drop.
 
 Some faults of the new logic cannot be seen at the ports, so these cases
 leave them uncaught:
 
-- The load's precedence over a drop. At a load at edge 7 a count holds at
-  most three credits, and a later load edge is not visible at the ports.
+- The load's precedence over a drop. A count reaches 15 at edge 18 at the
+  earliest, and the interface bounds the load edge only from below, so no
+  credit can be placed on the load edge at a count of 15.
 - The reset of bit 51 in either status copy. A read before the first status
   transfer after a reset may return the old value.
 - The path from a single lane's drop into its buffer's flag. The runs drop a
@@ -1200,19 +1220,25 @@ check-dist-drain-bad tests/cases/dist_drain_bad keeps the distribution sending
                      during the power-down drain, and the pwrdown run fails on
                      the ``blk_valid`` rule
 check-reset-bad      without the ring reset term of ``in_ready`` and
-                     ``trk_room``, or with the synchroniser output in place
-                     of the register after it, the resets run fails on the
+                     ``trk_room``, or with the synchroniser output in place of
+                     the register after it, the resets run fails on the
                      formatter rule, with a start that waits for a valid
-                     configuration the mbist run fails for want of REFUSED,
-                     with updates taken during the ring reset the ring run
-                     fails on the reset_configuration rule, and without the
-                     start check's term for the first update, with the start
-                     reference moved at the capture, or with a waiting start
-                     not counted as seen, the resets run's sweep fails
-                     (tests/cases/reset_bad)
-check-mutants        each survivor of the mutant draws that a run now
-                     catches, applied by hand (tests/cases/mutants/NAME with a
-                     plusargs file), fails that run with the expected message
+                     configuration the mbist run fails for want of REFUSED, with
+                     updates taken during the ring reset the ring run fails on
+                     the reset_configuration rule, and without the start check's
+                     term for the first update, or with the start reference
+                     moved at the capture, the resets run's sweep fails
+                     (tests/cases/reset_bad). With a waiting start not counted
+                     as seen (start_pending_unseen) the bench passes and the
+                     target fails. That term matters only for transfers taken at
+                     consecutive clk edges, which toggles from ring_clk edges 17
+                     clk cycles apart cannot give once a toggle that stands at
+                     the end of a core reset is not taken (argued, not proved)
+check-mutants        each survivor of the mutant draws that a run caught,
+                     applied by hand (tests/cases/mutants/NAME with a plusargs
+                     file), fails that run with the expected message. The cases
+                     top_013 and top_020 pass their runs, so the target fails on
+                     them (Mutant survivors)
 prove-mutants        each survivor with a proof.tcl or a proof.sby is proved,
                      by Yosys equivalence of the modules that it touches or by
                      a miter of them in SBY, to change no more than its first
@@ -1292,23 +1318,43 @@ songea_wce 2   ``cw_track`` of partition 0     proofs top_002     left: no outpu
                                                                   while the packer works would
                                                                   carry the change into the buffer
                                                                   address
-songea_wce 13  stage 1 of the configuration    top bench, run     caught, since a configuration
-               request synchroniser not reset  credits            that stands through a core reset
-                                                                  alone is then taken at edge 5 and
-                                                                  the credit returned at edge 7
-                                                                  counts, so each lane sends 10
-                                                                  bytes where the RTL sends 9. The
-                                                                  resets run caught it in run 022
-                                                                  but no longer in run 024, after
-                                                                  the fix of review row F27 and the
-                                                                  twelve-run bench
-songea_wce 20  ``fresh`` stuck at 0 in the     top bench, run     caught, since a ring reset
-               start term of ``wce_cfg``       resets             between edges 5 and 6 after a
-                                                                  core reset then starts a test
-                                                                  from the ring's reset word, which
-                                                                  is refused, and MBIST_STATUS
-                                                                  reads 0x08 where the RTL reads
-                                                                  0x00 (case top_020)
+songea_wce 13  stage 1 of the configuration    no test found;     left: a toggle that stands at 1
+               request synchroniser not reset  case top_013       reaches the acknowledge at edge 5
+                                               passes the credits after rst_n rises rather than at
+                                               run. The result is edge 6. Transfers are taken from
+                                               argued, not proved edge 7 in both, so the
+                                                                  acknowledge differs for one clk
+                                                                  cycle alone. A ring_clk edge in
+                                                                  that cycle moves the ring's view
+                                                                  of it one ring_clk cycle earlier,
+                                                                  which can begin the ring's next
+                                                                  update earlier only while the
+                                                                  ring waits for that acknowledge.
+                                                                  The count is still loaded within
+                                                                  the bounds of the Write driver
+                                                                  interface, which gives no latest
+                                                                  edge
+songea_wce 20  ``fresh`` stuck at 0 in the     no test found;     left: every fresh word carries a
+               start term of ``wce_cfg``       case top_020       toggle of 0. After ``ring_rst_n``
+                                               passes the resets  falls the clk side can take a
+                                               run. The result is word only at the first clk edge
+                                               argued, not proved until its copy of the reset is
+                                                                  released, and its start reference
+                                                                  is 0 from the next edge until a
+                                                                  start is taken from a later word,
+                                                                  which is not fresh. A word taken
+                                                                  at that first edge is the ring's
+                                                                  reset word only if a ring_clk
+                                                                  edge came in the clk cycle before
+                                                                  it, and the transfer would need a
+                                                                  toggle from a ring_clk edge at
+                                                                  most three clk cycles earlier,
+                                                                  since a toggle that stands at the
+                                                                  end of a core reset is not taken.
+                                                                  With ring_clk edges 17 clk cycles
+                                                                  apart, the start term compares a
+                                                                  toggle of 0 with a reference of
+                                                                  0, with or without the fresh bit
 songea_wce 95  ring's ``fresh`` cleared in     top bench, run     caught, with the start carried
                every cycle after its reset     ring               by the ring's first update, so
                                                                   ``in_ready`` never rises before

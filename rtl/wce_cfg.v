@@ -22,6 +22,7 @@ module wce_cfg (
 
   wire       request_seen;
   wire       ack_seen;
+  wire       settled;
   wire       capture;
   wire       toggle;
   wire       fresh;
@@ -45,11 +46,16 @@ module wce_cfg (
     .q     (ack_seen)
   );
 
-  // Configuration copy. No transfer is taken while the ring node is in
-  // reset, since a request raised before that reset can still stand at the
-  // synchroniser after a shorter core reset and would carry the old
+  // Configuration copy. A request that stands when the core reset ends is
+  // never taken, since the ring still counts itself idle and can load its
+  // next word at any ring_clk edge. The acknowledge follows the request
+  // until the synchroniser has settled, and only a later toggle is taken.
+  // It does not follow while the ring node is in reset, whose request falls
+  // to 0 with its reset. No transfer is taken while the ring node is in
+  // reset, since a request raised before that reset would carry the old
   // configuration.
-  assign capture = (request_seen != config_ack) & ring_rst_n;
+  assign settled = (settle == 2'd3);
+  assign capture = (request_seen != config_ack) & settled & ring_rst_n;
   assign toggle = config_hold[17];
   assign fresh = config_hold[18];
 
@@ -62,8 +68,10 @@ module wce_cfg (
     end else begin
       credit_load <= capture & ~config_valid;
       mbist_start <= capture & ~fresh & (toggle != (start_seen ^ mbist_start)) & ring_rst_n;
-      if (capture) begin
+      if (capture || (!settled && ring_rst_n)) begin
         config_ack <= request_seen;
+      end
+      if (capture) begin
         config_valid <= 1'b1;
       end
     end
@@ -76,9 +84,7 @@ module wce_cfg (
   // reference moves at the edge at which the MBIST controller checks the
   // start, under the same reset, so that a start taken at the first edge of
   // a core reset and then dropped is carried again by the next update. A
-  // start still waiting for its check counts as seen, since a request that
-  // stood at the end of a core reset and the ring's next one can be taken at
-  // consecutive edges with the same toggle.
+  // start still waiting for its check counts as seen.
   always @(posedge clk) begin
     if (!ring_rst_n) begin
       start_seen <= 1'b0;
@@ -111,13 +117,13 @@ module wce_cfg (
   end
 
   // status copy, sent again as soon as the last one is taken
-  assign send = (settle == 2'd3) & (ack_seen == status_request);
+  assign send = settled & (ack_seen == status_request);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       settle <= 2'd0;
       status_request <= 1'b0;
-    end else if (settle != 2'd3) begin
+    end else if (!settled) begin
       settle <= settle + 2'd1;
     end else if (send) begin
       status_request <= ~status_request;

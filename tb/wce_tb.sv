@@ -2486,18 +2486,18 @@ module wce_tb;
     wait_drained(20000, "late credits");
     check_counters("late credits");
 
-    // credits returned at edges 1 to 12 after a core reset alone, of which only those from edge 8 on count. Whether
-    // the request toggle stands at the reset is not seen at the ports, and each write moves it, so the round is
-    // repeated until one has every lane at the limit
+    // Credits returned at edges 1 to 12 after a core reset alone, and once more at the last clk edge before 60 ns
+    // after edge 2 of the reset, are all lost, since the count is loaded from the ring's update after the reset
+    // whatever the request toggle stood at. Each write moves the toggle, so the rounds see it at both values.
     begin
       string what;
       int credit;
-      int reached;
-      what = "credits at edges 1 to 12 after a core reset alone";
+      what = "credits after a core reset alone, before the load";
       credit = 4;
-      reached = 0;
       for (int round = 0; round < 4; round++) begin
         int opened;
+        int bound_edge;
+        realtime bound;
         int least;
         int most;
         int over;
@@ -2506,28 +2506,39 @@ module wce_tb;
         ring_wait(24);
         credit_mode = CREDIT_HOLD;
         opened = -1;
+        bound_edge = -1;
         fork
           core_reset(8);
           begin
             wait (rst_n === 1'b0);
+            @(posedge clk);
+            @(posedge clk);
+            bound = $realtime + 3.0 * RING_PERIOD;
             wait (rst_n === 1'b1);
             // driven at once as well, since rst_n can rise after the falling edge before edge 1
             credit_burst = '1;
             out_credit = '1;
-            for (int edge_number = 1; edge_number <= 24; edge_number++) begin
+            for (int edge_number = 1; edge_number <= 24 || bound_edge < 0 || edge_number <= bound_edge; edge_number++) begin
               @(posedge clk);
-              if (edge_number == 12) credit_burst = '0;
+              if (edge_number == 12 || edge_number == bound_edge) credit_burst = '0;
+              if (edge_number > 12 && bound_edge < 0 && $realtime + 2.0 * period_ns >= bound) begin
+                bound_edge = edge_number + 1;
+                credit_burst = '1;
+              end
               @(negedge clk);
               if (opened < 0 && pwr_off_ack === 1'b0) opened = edge_number;
             end
           end
         join
-        // edge count against the clamps
         if (opened != 22) begin
           fail($sformatf("%s: the clamps opened at edge %0d after rst_n rises, not at edge 22", what, opened));
         end
+        if (bound_edge <= 14) begin
+          fail($sformatf("%s: 60 ns after edge 2 of the reset falls by edge %0d after rst_n rises", what, bound_edge));
+        end
+
         // the lane rule allows every credit returned, and the bytes below are held to the tighter limit
-        credit_limit = credit + 12;
+        credit_limit = credit + 13;
         wait_ready(3000, what);
         queue_all(3, 1'b1);
         wait_cycles(1400);
@@ -2540,15 +2551,18 @@ module wce_tb;
         for (int t = 0; t < TRACKS; t++) begin
           if (outstanding[t] < least) least = outstanding[t];
           if (outstanding[t] > most) most = outstanding[t];
-          if (outstanding[t] > credit + 5) begin
+          if (outstanding[t] > credit) begin
             over++;
             if (first_over < 0) first_over = t;
           end
         end
-        $display("%s, round %0d: lanes sent %0d to %0d bytes", what, round, least, most);
-        if (over > 0) begin
-          fail($sformatf("%s: lane %0d sent %0d bytes with LANE_CREDIT %0d, but only the credits from edge 8 on may count, so at most %0d (round %0d, %0d lanes over)",
-                         what, first_over, outstanding[first_over], credit, credit + 5, round, over));
+        $display("%s, round %0d: lanes sent %0d to %0d bytes, late credit at edge %0d", what, round, least, most, bound_edge);
+        if (over > 0 && outstanding[first_over] == credit + 1) begin
+          fail($sformatf("%s: lane %0d sent %0d bytes with LANE_CREDIT %0d, so the count was loaded before edge %0d, within 60 ns of edge 2 of the reset (round %0d, %0d lanes over)",
+                         what, first_over, outstanding[first_over], credit, bound_edge, round, over));
+        end else if (over > 0) begin
+          fail($sformatf("%s: lane %0d sent %0d bytes with LANE_CREDIT %0d, so the count was loaded at edge %0d, where the credits of edges 1 to 12 must be lost (round %0d, %0d lanes over)",
+                         what, first_over, outstanding[first_over], credit, 13 - (outstanding[first_over] - credit), round, over));
         end
         if (least < credit) begin
           fail($sformatf("%s: a lane sent only %0d bytes with LANE_CREDIT %0d (round %0d)", what, least, credit, round));
@@ -2556,14 +2570,9 @@ module wce_tb;
         if (least != most) begin
           fail($sformatf("%s: lanes sent from %0d to %0d bytes, though they share one load (round %0d)", what, least, most, round));
         end
-        if (least == credit + 5 && most == credit + 5) reached++;
         credit_mode = CREDIT_PROMPT;
         wait_drained(8000, "credits");
         check_counters("credits");
-      end
-      if (reached == 0) begin
-        fail($sformatf("%s: no round sent %0d bytes on every lane, as a request that stands through the reset gives, so the check is inconclusive",
-                       what, credit + 5));
       end
     end
   endtask

@@ -111,7 +111,7 @@ diff -ruN a/tb/wce_tb.sv b/tb/wce_tb.sv
    // waits
    task automatic wait_cycles(input int cycles);
      repeat (cycles) @(posedge clk);
-@@ -2449,6 +2545,184 @@
+@@ -2577,6 +2673,171 @@
      end
    endtask
  
@@ -175,18 +175,14 @@ diff -ruN a/tb/wce_tb.sv b/tb/wce_tb.sv
 +    wait_drained(8000, what);
 +  endtask
 +
-+  // Every out_credit bit is high at edges 1 to 21 after a core reset alone, with LANE_CREDIT 1. A load at
-+  // edge 7 leaves 1 + 14 credits and no error. A load after edge 21 follows at least 18 credits from the
-+  // release of the clk logic at edge 3, so the sixteenth was dropped and set CREDIT_ERR, and the load
-+  // leaves 1 credit. One or two writes before each round move the request toggle, until both loads are seen.
++  // Every out_credit bit is high at edges 1 to 21 after a core reset alone, with LANE_CREDIT 1. The count is
++  // loaded after edge 21 whatever the request toggle stood at, so at least 18 credits from the release of the
++  // clk logic at edge 3 come before the load. The sixteenth is dropped and sets CREDIT_ERR, and the load
++  // leaves 1 credit. One or two writes before each round move the toggle.
 +  task automatic credits_before_load();
 +    string what;
-+    bit early_seen;
-+    bit late_seen;
 +    what = "credits before the load";
-+    early_seen = 1'b0;
-+    late_seen = 1'b0;
-+    for (int round = 0; round < 6 && !(early_seen && late_seen); round++) begin
++    for (int round = 0; round < 4; round++) begin
 +      int least;
 +      int most;
 +      logic [7:0] status;
@@ -224,27 +220,18 @@ diff -ruN a/tb/wce_tb.sv b/tb/wce_tb.sv
 +      $display("%s, round %0d: lanes sent %0d to %0d bytes, LANE_STATUS %02h", what, round, least, most, status);
 +      if (least != most) begin
 +        fail($sformatf("%s: lanes sent from %0d to %0d bytes, though they share one load (round %0d)", what, least, most, round));
-+      end else if (least == 1) begin
-+        late_seen = 1'b1;
-+        if (status !== 8'h01) begin
-+          fail($sformatf("%s: a load after edge 21 follows at least 16 credits, but LANE_STATUS reads %02h (round %0d)", what, status,
-+                         round));
-+        end
-+      end else if (least == 15) begin
-+        early_seen = 1'b1;
-+        if (status !== 8'h00) begin
-+          fail($sformatf("%s: a load at edge 7 leaves 15 credits with none dropped, but LANE_STATUS reads %02h (round %0d)", what,
-+                         status, round));
-+        end
-+      end else if (least < 1 || least > 15) begin
-+        fail($sformatf("%s: lanes sent %0d bytes with LANE_CREDIT 1 (round %0d)", what, least, round));
++      end else if (least != 1) begin
++        fail($sformatf("%s: lanes sent %0d bytes with LANE_CREDIT 1, where a load after edge 21 leaves 1 (round %0d)", what, least,
++                       round));
++      end
++      if (status !== 8'h01) begin
++        fail($sformatf("%s: a load after edge 21 follows at least 16 credits, but LANE_STATUS reads %02h (round %0d)", what, status,
++                       round));
 +      end
 +      credit_mode = CREDIT_PROMPT;
 +      wait_drained(8000, what);
 +      check_counters(what);
 +    end
-+    if (!early_seen) fail($sformatf("%s: no round gave a load at edge 7, so the check is inconclusive", what));
-+    if (!late_seen) fail($sformatf("%s: no round gave a load after edge 21, so the check is inconclusive", what));
 +  endtask
 +
 +  // release 1.1: a credit beyond 15 is dropped and sets CREDIT_ERR until the next core reset
@@ -296,7 +283,7 @@ diff -ruN a/tb/wce_tb.sv b/tb/wce_tb.sv
    task automatic run_ring();
      logic [7:0] address;
      logic [7:0] value;
-@@ -2477,13 +2751,14 @@
+@@ -2605,13 +2866,14 @@
      ring_expect(MBIST_FAIL0, 8'h00, 8'hff, "reset value");
      ring_expect(MBIST_FAIL1, 8'h00, 8'h0f, "reset value");
      ring_expect(PWR_STATUS, PART_ON | CFG_VALID, 8'h07, "running");
@@ -312,7 +299,7 @@ diff -ruN a/tb/wce_tb.sv b/tb/wce_tb.sv
      for (int i = 0; i < 10; i++) begin
        ring_write(unmapped[i], 8'(random_word()));
        ring_expect(unmapped[i], 8'h00, 8'hff, "unmapped address");
-@@ -2493,12 +2768,14 @@
+@@ -2621,12 +2883,14 @@
      ring_write(MBIST_STATUS, 8'hff);
      ring_write(MBIST_FAIL0, 8'hff);
      ring_write(PWR_STATUS, 8'hff);
@@ -327,7 +314,7 @@ diff -ruN a/tb/wce_tb.sv b/tb/wce_tb.sv
      ring_expect(COMMIT_LO, 8'h00, 8'hff, "write to a status register");
      ring_expect(DROP_HI, 8'h00, 8'hff, "write to a status register");
  
-@@ -2587,6 +2864,63 @@
+@@ -2715,6 +2979,63 @@
      check_counters("ring");
    endtask
  
@@ -391,7 +378,7 @@ diff -ruN a/tb/wce_tb.sv b/tb/wce_tb.sv
    // an MBIST start in the first packet that the node takes after ring_rst_n rises, byte 0 at the third ring
    // edge, on a clk domain with nothing held. The ring's update after its reset gives the clk domain the reset
    // values and no start (specification, Register ring), so in_ready rises before the start's own update begins
-@@ -2998,9 +3332,13 @@
+@@ -3126,9 +3447,13 @@
        "resets":   run_resets();
        "phases":   run_phases();
        "eod":      run_eod();

@@ -78,7 +78,7 @@ diff -ruN a/rtl/wce_cfg.v b/rtl/wce_cfg.v
    output reg         status_request,
    input  wire        status_ack
  );
-@@ -133,7 +133,7 @@
+@@ -139,7 +139,7 @@
  
    always @(posedge status_clk) begin
      if (!rst_n) begin
