@@ -661,9 +661,10 @@ power-down simulation.
        status acknowledge within two clk cycles, long before the ring can
        take a standing status request.
      - bench run credits (every lane sends exactly LANE_CREDIT bytes after
-       each core reset, with credits returned at edges 1 to 12 lost
-       whatever the request toggle; the RTL without the change sends 9 in
-       the rounds that end with the toggle at 1). Zero-delay simulation
+       each core reset, with credits returned at edges 1 to 12 and one
+       before 60 ns after edge 2 of the reset lost whatever the request
+       toggle; the RTL without the change sends 10, 4, 10 and 4 bytes in
+       its four rounds). Zero-delay simulation
        cannot show a mixed word, so the handshake argument above is the
        evidence for the window itself.
    * - E1

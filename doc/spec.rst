@@ -1248,7 +1248,12 @@ prove-mutants-bad    the same proof fails on a change that does reach a port
                      gate's enable under the latch model (seg_hold_gate),
                      read data taken from the other window bank
                      (win_read_select) and a packer that takes the track
-                     while it shifts (pack_shift_track)
+                     while it shifts (pack_shift_track). The case
+                     start_fresh_term, the start term without the fresh bit,
+                     found no failure within its 40 minutes (33 of 60 steps
+                     checked), as expected of a change that reaches no port
+                     (Mutant survivors, songea_wce 20), so the target fails on
+                     it
 ==================== ===========================================================
 
 Mutant survivors
