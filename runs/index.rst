@@ -98,6 +98,10 @@ run    level        stage reached            WNS (ps)   TNS (ns)   hold   overfl
                     commit 695c197
 031    songea_wce   repaired RTL routed and  +25.8 (7)  0          +10.3  0         0     119,552 (die)
                     signed off
+032    wce_part     sign-off again at        +8.8 (7)   0          +15.2  0         0     19,672 (die)
+                    commit 86b17cb
+032    songea_wce   review row F37: top      +25.8 (7)  0          +9.5   0         0     119,552 (die)
+                    rebuilt and signed off
 ====== ============ ======================== ========== ========== ====== ========= ===== ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.

@@ -1,19 +1,19 @@
 name,figure,value
 songea_wce,bench_throughput_mbps,5442.2
 songea_wce,bench_track_cycles,320
-songea_wce,cell_area_um2,4162.56
+songea_wce,cell_area_um2,4184.87
 songea_wce,core_area_um2,115476
 songea_wce,die_area_um2,119552
 songea_wce,excepted_endpoints,504
 songea_wce,exceptions,17
-songea_wce,hold_slack_ns,0.010277
+songea_wce,hold_slack_ns,0.009541
 songea_wce,max_delays_ns,1.176
 songea_wce,period_ns,1.176
-songea_wce,power_mw,127.831
-songea_wce,setup_slack_ns,0.025838
-songea_wce,synth_cells,16091
+songea_wce,power_mw,127.846
+songea_wce,setup_slack_ns,0.025807
+songea_wce,synth_cells,16156
 songea_wce,timed_endpoints,35373
-songea_wce,wire_length_um,370952
+songea_wce,wire_length_um,370013
 wce_part,bench_throughput_mbps,5442.2
 wce_part,bench_track_cycles,320
 wce_part,cell_area_um2,8744.59

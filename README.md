@@ -7,59 +7,60 @@ search, and sends the codewords to the write driver as 32 byte lanes. It is
 built in ASAP7 for an 850 MHz core clock, as an always-on top `songea_wce`
 and four copies of the partition `wce_part` on a switched rail.
 
-![routed top](runs/images/031_songea_wce_route.png)
+![routed top](runs/images/032_songea_wce_route.png)
 
-The picture is the routed top of run 031: signal and clock wires in the
+The picture is the routed top of run 032: signal and clock wires in the
 strip and the channels below and between the four partitions, with the
 supply grid and fill hidden.
 
-**Status: release 1.0 with the repairs of review rows F35 and F36 is
+**Status: release 1.0 with the repairs of review rows F35 to F37 is
 signed off; ECO 1 (release 1.1) is open.** Both levels passed sign-off in
-run 031 on the sources of commit 695c197: SIGNOFF PASS for `wce_part` and
-for `songea_wce`, routed from the repaired RTL, with every own check
-passing on the final netlists. The repairs make an MBIST start near a core
-reset refused instead of running after the reset or being lost, and take
-the clk copy of `ring_rst_n` to every flop through one register. Release
-1.0 itself was signed off at commit b91eec9 on run 026's databases. ECO 1
-(lane credit overflow, LANE_STATUS at 0x0D) is a script on the top's final
-database. Its patches apply to the repaired RTL and pass the bench, its
-cones are found by proof and were placed with no released cell moved in
-trials to global route (run 029), but the copied cones missed setup and
-the incremental route left congestion, so no ECO top has been routed or
-signed off. A rebuild of the top does not repeat exactly: the tree stage
-breaks a tie by memory address (run 028, review row F34). The history of
-the runs is in runs/index.rst.
+run 032 on the sources of commit 86b17cb: SIGNOFF PASS for `wce_part` and
+for `songea_wce`, with every own check passing on the final netlists. The
+repairs make an MBIST start near a core reset refused instead of running
+after the reset or being lost, take the clk copy of `ring_rst_n` to every
+flop through one register, and let the clk side take only configuration
+words that the ring holds stable, never a request that stands when a core
+reset ends. Release 1.0 itself was signed off at commit b91eec9 on run
+026's databases. ECO 1 (lane credit overflow, LANE_STATUS at 0x0D) is a
+script on the top's final database. Its patches apply to the repaired RTL
+and pass the bench, its cones are found by proof and were placed with no
+released cell moved in trials to global route (run 029), but the copied
+cones missed setup and the incremental route left congestion, so no ECO
+top has been routed or signed off. A rebuild of the top does not repeat
+exactly: the tree stage breaks a tie by memory address (run 028, review
+row F34). The history of the runs is in runs/index.rst.
 
 ## Targets and results
 
-Figures come from run 031 (sign-off of both levels on the sources of commit 695c197, the top routed from the repaired RTL) unless another run is named. The partition's stages are those of run 030, which repeats run 025.
+Figures come from run 032 (sign-off of both levels on the sources of commit 86b17cb, the top routed from the RTL with the repairs of review rows F35 to F37) unless another run is named. The partition's stages are those of run 030, which repeats run 025.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +8.8 ps; top +25.8 ps | run 031 sign-off |
-| hold at FF and SS | >= 0 | partition +15.2 ps; top +10.3 ps | run 031 sign-off |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | partition +8.8 ps; top +25.8 ps | run 032 sign-off |
+| hold at FF and SS | >= 0 | partition +15.2 ps; top +9.5 ps | run 032 sign-off |
 | throughput, 32 tracks | >= 5,400 Mb/s | 5,442.2 Mb/s | bench, workload run |
 | track interval | <= 320 cycles | 320 cycles | bench, workload run |
-| bench runs | all pass, at most 12 runs | partition 15 of 15, top 16 of 16 in 12 runs; gatesim 24 of 24 at each level | run 031 sign-off |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | run 031 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%; top 96.7% and 90% (survivors and their proofs in signoff/pending) | run 031 sign-off |
+| bench runs | all pass, at most 12 runs | partition 15 of 15, top 16 of 16 in 12 runs; gatesim 24 of 24 at each level | run 032 sign-off |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | run 032 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%; top 90% and 90% (survivors and their proofs in signoff/pending) | run 032 sign-off |
 | cells (estimates) | about 25,000 a partition, 12,000 top | partition 52,268 synthesized; top 16,158 synthesized, 28,218 placed; 208,724 at all levels | run 025 |
-| die outline | 5:1, at most 121,200 um2 | 773.150 x 154.630 um, 5.000:1, 119,552 um2 | run 031 sign-off (goals) |
+| die outline | 5:1, at most 121,200 um2 | 773.150 x 154.630 um, 5.000:1, 119,552 um2 | run 032 sign-off (goals) |
 | partition utilization | 54% within half a point | 53.58% routed | run 026 (the partition of runs 022 to 025) |
 | channels | <= 12 um | 10.044 um | run 022 |
-| SLVT share | <= 25% | 9.16% of 306,730 cells (partition counted four times) | run 026 |
+| SLVT share | <= 25% | 9.13% of 305,980 cells (partition counted four times) | run 032 |
 | scan chains | <= 800 flops | partition 10 x 657; top 7 x 733 on clk, 1 x 121 on ring_clk | run 019 |
-| scan shift | every chain shifts | all 48 chains shift on the final netlists | run 031 |
-| static IR drop, both levels | 3% at 1.25 x workload power | VDD_SW 0.637%, VDD_AO 0.943%, VSS 1.533% (top and partition shares within 2.25% and 0.75%) | run 031 |
-| slew, capacitance, fanout | library limits | pass at both levels | run 031 sign-off |
-| DRC, LVS | clean | both levels pass sign-off's DRC and LVS | run 031 sign-off |
-| clock skew at port registers | 5% of the period (58.8 ps) | partition 19.9 ps; top 53.5 ps | run 031 sign-off |
-| clock pin slew at TT | 60 ps | partition 46.9 ps; top 32.3 ps | run 031 sign-off |
-| four-state simulations | no unknown after reset or past a clamp | pass, on the RTL | run 031 |
-| clamp structure, UPF | every partition output clamped | pass on the final top netlist | run 031 |
-| flat timing | agrees with sign-off | pass in all six sessions: setup +8.8 ps at SS, hold +10.3 ps at FF | run 031 |
+| scan shift | every chain shifts | all 48 chains shift on the final netlists | run 032 |
+| static IR drop, both levels | 3% at 1.25 x workload power | VDD_SW 0.637%, VDD_AO 1.081%, VSS 1.538% (top and partition shares within 2.25% and 0.75%) | run 032 |
+| slew, capacitance, fanout | library limits | pass at both levels | run 032 sign-off |
+| DRC, LVS | clean | both levels pass sign-off's DRC and LVS | run 032 sign-off |
+| clock skew at port registers | 5% of the period (58.8 ps) | partition 19.9 ps; top 40.8 ps | run 032 sign-off |
+| clock pin slew at TT | 60 ps | partition 46.9 ps; top 30.7 ps | run 032 sign-off |
+| four-state simulations | no unknown after reset or past a clamp | pass, on the RTL | run 032 |
+| clamp structure, UPF | every partition output clamped | pass on the final top netlist | run 032 |
+| flat timing | agrees with sign-off | pass in all six sessions: setup +8.8 ps at SS, hold +9.5 ps at FF | run 032 |
 
-The top's power reads 127.8 mW at workload (run 031): each partition counts
+The top's power reads 127.9 mW at workload (run 032): each partition counts
 with the 25.14 mW of its own run and each SRAM with 3 mW above its Liberty
 power, so the top's own cells take 5.8 mW. Figures that rest on the SRAM's
 typical-only view are estimates.
@@ -75,14 +76,14 @@ branch coverage; constraints for every mode; the flow of both levels
 from synthesis to GDS and timing views, with a repair stage on the routed
 top, a Vt swap stage that also swaps for slew and for hold, and a port
 skew stage at the top; the top's planned clock tree; sign-off of both
-levels (run 031, and release 1.0 in run 026); the UPF and its check; the hand-off views
+levels (run 032, and release 1.0 in run 026); the UPF and its check; the hand-off views
 (`make handoff`); the project's own checks, each with a run on a bad
 input.
 
-Open: review row F37, a standing
-configuration request taken at edge 6 after a core reset while the ring
-loads its next transfer, which can mix the two words in the clk copy and
-the credit load, with no fix yet; the surviving mutants, listed in
+Open: the mutants songea_wce 13 and 20 and the bad case
+start_pending_unseen, which no bench run catches on the RTL of review row
+F37, so `make check-mutants` and `make check-reset-bad` fail on them (the
+specification argues why, without proof); the surviving mutants, listed in
 signoff/pending, each kept with a proof by `make prove-mutants` that it
 changes no port while `scan_en` is 0 (wce_part 23, 108 and 109 by miters
 in SBY with z3 on one unit's cone each, and wce_part 1 and 4 and
@@ -131,7 +132,7 @@ make eco1-sources eco1-synth eco1-final  # ECO 1: patched sources, their netlist
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit e4c537f in 21 minutes
+`bash .ci/run` passed on a clean clone of commit 86b17cb in 19 minutes
 with an empty HOME (28 steps: lock, model
 self-test, kit views, vector cases, function checks of both levels and of
 ECO 1's patched sources with the bench's runs and coverage, the top's and
