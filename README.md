@@ -132,7 +132,7 @@ make eco1-sources eco1-synth eco1-final  # ECO 1: patched sources, their netlist
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit 86b17cb in 19 minutes
+`bash .ci/run` passed on a clean clone of commit 19163bb in 22 minutes
 with an empty HOME (28 steps: lock, model
 self-test, kit views, vector cases, function checks of both levels and of
 ECO 1's patched sources with the bench's runs and coverage, the top's and
