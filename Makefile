@@ -229,8 +229,8 @@ part-image: $(P)/3_place.png
 # first since the top's reads its verdict, then the project's own checks;
 # every step runs, and the target fails if any of them failed. With make -j 2
 # the partition's run goes on while the top is built.
-OWN_CHECKS = check-floorplan-final check-bumps check-clamps check-reset-loads check-scan-shift check-four-state-reset \
-  check-four-state-power-down check-flat-timing check-slvt check-ir check-upf
+OWN_CHECKS = check-floorplan-final check-bumps check-clamps check-reset-loads check-scan-shift check-scan-rtl \
+  check-four-state-reset check-four-state-power-down check-flat-timing check-slvt check-ir check-upf
 .PHONY: signoff signoff-part signoff-top check-floorplan-final check-floorplan-final-bad
 # sign-off builds its benches with make, which must not see the flow's
 # exported variables (LIBS holds Liberty files, which the linker then reads)

@@ -945,6 +945,16 @@ the clamps on the partitions' scan outputs and cut their chains. The scan
 shift simulation shifts a pattern through all 48 chains, with the clamp
 flop's chain loaded with alternating bits.
 
+In the RTL no chain is stitched, and every ``scan_out`` bit of the top is 0
+in every mode. ``make check-scan-rtl`` runs tb/scan_rtl_tb.v on the RTL in
+Icarus and fails on any other value, at every change and at every clk edge,
+through both resets, 500 cycles each of function, capture (``test_mode``
+at 1), shift and capture again, and a power-down and power-up. ``make check-scan-rtl-bad`` sees it
+fail on copies of the RTL that tie one partition's ``scan_out`` to 1, or
+bit 47 of the top to 1 (tests/cases/scan_rtl_bad). The testbench of
+sign-off cannot hold this value, because sign-off runs the same bench on the
+final netlist, where each bit follows the last flop of its chain.
+
 MBIST runs March C- on all 12 SRAMs from the register ring. A write of 1 to
 MBIST_CTRL bit 0 starts a test, which takes about 2,570 clk cycles (3.0 us).
 MBIST_STATUS then shows DONE and PASS, and each SRAM has its own fail bit.

@@ -12,9 +12,10 @@ SCAN_BAD = tests/cases/scan_shift_bad
 CLAMPS_BAD = tests/cases/clamps_bad
 RESET_LOADS_BAD = tests/cases/reset_loads_bad
 FOUR_STATE_BAD = tests/cases/four_state_bad
+SCAN_RTL_BAD = tests/cases/scan_rtl_bad
 
 .PHONY: check-scan-shift check-scan-shift-bad check-four-state-reset check-four-state-power-down \
-  check-four-state-bad check-clamps check-clamps-bad check-reset-loads check-reset-loads-bad part-place-netlist
+  check-four-state-bad check-scan-rtl check-scan-rtl-bad check-clamps check-clamps-bad check-reset-loads check-reset-loads-bad part-place-netlist
 
 # cell models written from the kit's Liberty at run time, where the clock
 # gate has no function and so takes its own model
@@ -64,16 +65,16 @@ check-four-state-power-down: $(CELL_MODELS)
 	@$(FOUR_STATE) --name $@ --bench tb/four_state_power_down_tb.v --out $(CHECKS)/four_state_power_down \
 	  $(POWER_DOWN_DUMP) $(TOP_RTL) $(FOUR_STATE_MODELS)
 
-# each sed script breaks the RTL file of its name, and the bench beside it
-# must fail on that copy
-check-four-state-bad: $(CELL_MODELS)
-	@rm -rf $(CHECKS)/four_state_bad
-	@for pair in wce_pwr:four_state_reset_tb wce_clamp:four_state_power_down_tb; do \
-	  unit=$${pair%%:*}; bench=$${pair#*:}; folder=$(CHECKS)/four_state_bad/$$unit; \
+# each sed script of a case folder breaks the RTL file of its name, and the
+# bench paired with it must fail on that copy with the lines of expected.txt
+define broken_rtl_runs
+	@rm -rf $(3)
+	@for pair in $(4); do \
+	  unit=$${pair%%:*}; bench=$${pair#*:}; folder=$(3)/$$unit; \
 	  mkdir -p $$folder; \
-	  sed -f $(FOUR_STATE_BAD)/$$unit.sed rtl/$$unit.v > $$folder/$$unit.v; \
+	  sed -f $(2)/$$unit.sed rtl/$$unit.v > $$folder/$$unit.v; \
 	  if cmp -s rtl/$$unit.v $$folder/$$unit.v; then \
-	    echo "check-four-state-bad: $$unit.sed changes nothing"; exit 1; \
+	    echo "$(1): $$unit.sed changes nothing"; exit 1; \
 	  fi; \
 	  sources=$$(for file in $(TOP_RTL); do \
 	    [ "$$file" = rtl/$$unit.v ] && echo $$folder/$$unit.v || echo $$file; \
@@ -81,14 +82,25 @@ check-four-state-bad: $(CELL_MODELS)
 	  dump=""; [ $$bench = four_state_power_down_tb ] && dump="$(POWER_DOWN_DUMP)"; \
 	  if eval $(FOUR_STATE) --name $$unit-bad --bench tb/$$bench.v --out $$folder $$dump $$sources \
 	    $(FOUR_STATE_MODELS) > $$folder/check.log 2>&1; then \
-	    echo "check-four-state-bad: $$bench passed the RTL with $$unit.sed"; exit 1; \
+	    echo "$(1): $$bench passed the RTL with $$unit.sed"; exit 1; \
 	  fi; \
 	done
 	@while read -r unit expected; do \
-	  grep -F "$$expected" $(CHECKS)/four_state_bad/$$unit/check.log \
-	    || { echo "check-four-state-bad: no '$$expected' for $$unit"; exit 1; }; \
-	done < $(FOUR_STATE_BAD)/expected.txt
-	@echo "check-four-state-bad: pass"
+	  grep -F "$$expected" $(3)/$$unit/check.log \
+	    || { echo "$(1): no '$$expected' for $$unit"; exit 1; }; \
+	done < $(2)/expected.txt
+	@echo "$(1): pass"
+endef
+
+check-four-state-bad: $(CELL_MODELS)
+	$(call broken_rtl_runs,$@,$(FOUR_STATE_BAD),$(CHECKS)/four_state_bad,wce_pwr:four_state_reset_tb wce_clamp:four_state_power_down_tb)
+
+# scan_out of the RTL, where no chain is stitched, in every mode
+check-scan-rtl: $(CELL_MODELS)
+	@$(FOUR_STATE) --name $@ --bench tb/scan_rtl_tb.v --out $(CHECKS)/scan_rtl $(TOP_RTL) $(FOUR_STATE_MODELS)
+
+check-scan-rtl-bad: $(CELL_MODELS)
+	$(call broken_rtl_runs,$@,$(SCAN_RTL_BAD),$(CHECKS)/scan_rtl_bad,wce_part:scan_rtl_tb songea_wce:scan_rtl_tb)
 
 # every partition output of the top netlist goes to one clamp gate
 CLAMP_STRUCTURE = python3 scripts/clamp_structure.py $(MODEL_ARGS) --part-ports rtl/$(PART_TOP).v

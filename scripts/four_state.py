@@ -166,7 +166,7 @@ def main():
             if re.match(r"^(pass|note|FAIL) ", line):
                 print(line)
         if any(line.startswith("FAIL ") for line in log):
-            problems.append("the bench found unknown values")
+            problems.append("the bench reported a failure")
         elif not any(line.startswith("pass ") for line in log):
             problems.append("the bench printed no pass line")
         if args.dump_scope and (os.path.exists(dump) or not problems):

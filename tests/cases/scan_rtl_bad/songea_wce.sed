@@ -1,0 +1,1 @@
+s/assign scan_out\[47:40\] = 8'd0;/assign scan_out[47:40] = 8'h80;/
