@@ -57,6 +57,7 @@ Figures come from run 032 (sign-off of both levels on the sources of commit 86b1
 | clock skew at port registers | 5% of the period (58.8 ps) | partition 19.9 ps; top 40.8 ps | run 032 sign-off |
 | clock pin slew at TT | 60 ps | partition 46.9 ps; top 30.7 ps | run 032 sign-off |
 | four-state simulations | no unknown after reset or past a clamp | pass, on the RTL | run 032 |
+| scan_out of the RTL | 0 in every mode, since no chain is stitched | pass (`make check-scan-rtl`): 0 in all 3,149 clk cycles of function, capture, shift and power-down | commit e772b1f |
 | clamp structure, UPF | every partition output clamped | pass on the final top netlist | run 032 |
 | flat timing | agrees with sign-off | pass in all six sessions: setup +8.8 ps at SS, hold +9.5 ps at FF | run 032 |
 
@@ -132,14 +133,14 @@ make eco1-sources eco1-synth eco1-final  # ECO 1: patched sources, their netlist
 bash .ci/run                             # what continuous integration runs
 ```
 
-`bash .ci/run` passed on a clean clone of commit 19163bb in 22 minutes
-with an empty HOME (28 steps: lock, model
+`bash .ci/run` passed on a clean clone of commit e772b1f in 25 minutes
+with an empty HOME (30 steps: lock, model
 self-test, kit views, vector cases, function checks of both levels and of
 ECO 1's patched sources with the bench's runs and coverage, the top's and
 ECO 1's mutants, the partition flow through global placement with its
 checks, early sign-off of all three levels, the floorplan, bump, clamp
-and reset-load checks and their bad cases, and the four-state
-simulations). CI
+and reset-load checks and their bad cases, the four-state
+simulations, and the check of `scan_out` in the RTL with its bad case). CI
 legalises the partition's scan-stitched global placement and leaves out
 the repair stage (`make ci-place`).
 
